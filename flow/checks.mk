@@ -14,7 +14,8 @@ corner_of = $(lastword $(subst _, ,$(1)))
 mode_of   = $(patsubst %_$(call corner_of,$(1)),%,$(1))
 
 .PHONY: checks flat-timing clamp-check slvt-share clock-report \
-        test-checks test-flat-timing test-clamp-check test-slvt-share test-clock-report
+        test-checks test-flat-timing test-clamp-check test-slvt-share test-clock-report \
+        test-clock-budget
 
 # Each check runs its own sessions in parallel, so the checks go in turn
 .NOTPARALLEL: checks test-checks
@@ -126,6 +127,14 @@ CLOCK_SPEF       ?= build/flow/%/results/6_final.spef
 CLOCK_MODES_babol_wme = func_on func_off scan_shift mbist
 CLOCK_MODES_wme_edit  = func_on scan_shift mbist
 
+# Budgets of the specification's clock tree table, in ps, for every mode
+# and corner. The window bounds a macro or block clock pin, plus the
+# block's own insertion delay, against the mean register arrival.
+CLOCK_SKEW_babol_wme ?= clk 50 hclk 50
+CLOCK_SKEW_wme_edit  ?= clk 20
+CLOCK_WINDOW         ?= -50 25
+CLOCK_SLEW_LIMIT     ?= 60
+
 # Macro views have a typical corner only; the partition's view follows
 # the corner.
 CLOCK_EDIT_VIEW_SS = build/flow/wme_edit/abstract/wme_edit_slow.lib
@@ -137,21 +146,24 @@ clock_libs_wme_edit  = $(foreach macro,fakeram7_256x34 fakeram7_256x32,$(NLDM)/$
 CLOCK_RUNS = $(foreach level,$(CLOCK_LEVELS),$(foreach mode,$(CLOCK_MODES_$(level)), \
                $(foreach corner,$(CLOCK_CORNERS),$(level)/$(mode)_$(corner))))
 
+# A run passes only on its own PASS line, so a crash or a time-out fails
 clock-report:
 	rm -rf $(CLOCK_OUT) && mkdir -p $(addprefix $(CLOCK_OUT)/,$(CLOCK_LEVELS))
 	-$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) -f $(CHECKS_MK) $(CLOCK_RUNS:%=$(CLOCK_OUT)/%.txt)
-	@missing=0; \
+	@failed=0; \
 	for level in $(CLOCK_LEVELS); do \
-	  { echo "Clock arrival and slew of $$level at register clock pins (late, derated, rising edge)"; \
+	  { echo "Clock arrival and slew of $$level (late, derated, rising edge)"; \
 	    echo "database $(subst %,$$level,$(CLOCK_ODB)), parasitics $(subst %,$$level,$(CLOCK_SPEF))"; \
 	    for run in $(CLOCK_RUNS); do \
 	      case $$run in $$level/*) ;; *) continue ;; esac; \
-	      cat $(CLOCK_OUT)/$$run.txt 2>/dev/null || { echo "$$run: FAIL, no result"; }; \
+	      cat $(CLOCK_OUT)/$$run.txt 2>/dev/null || echo "$$run: FAIL, no result"; \
+	      grep -q "^clock_report: PASS" $(CLOCK_OUT)/$$run.log 2>/dev/null || \
+	        echo "$$run: FAIL (see $(CLOCK_OUT)/$$run.log)"; \
 	    done; } > $(CLOCK_OUT)/$$level.txt; \
 	  cat $(CLOCK_OUT)/$$level.txt; \
-	  if grep -q "FAIL, no result" $(CLOCK_OUT)/$$level.txt; then missing=1; fi; \
+	  if grep -q "FAIL" $(CLOCK_OUT)/$$level.txt; then failed=1; fi; \
 	done; \
-	if [ $$missing = 1 ]; then echo "clock-report: FAIL, inputs missing"; exit 1; fi; \
+	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; \
 	echo "clock-report: PASS"
 
 $(CLOCK_OUT)/%.txt:
@@ -161,6 +173,8 @@ $(CLOCK_OUT)/%.txt:
 	CLOCK_SPEF=$(subst %,$(patsubst %/,%,$(dir $*)),$(CLOCK_SPEF)) \
 	CLOCK_SDC=constraints/$(dir $*)$(call mode_of,$(notdir $*)).sdc \
 	CLOCK_BLOCK_LIBS="$(call clock_libs_$(patsubst %/,%,$(dir $*)),$(call corner_of,$(notdir $*)))" \
+	CLOCK_SKEW="$(CLOCK_SKEW_$(patsubst %/,%,$(dir $*)))" CLOCK_WINDOW="$(CLOCK_WINDOW)" \
+	CLOCK_SLEW_LIMIT="$(CLOCK_SLEW_LIMIT)" \
 	  $(OPENROAD) flow/scripts/clock_report.tcl > $(CLOCK_OUT)/$*.log 2>&1
 
 # The partition's SPEF is cut off inside a net, half way through
@@ -178,4 +192,20 @@ test-clock-report:
 	grep "syntax error" $(CLOCK_TEST)/run/wme_edit/func_on_SS.log
 	@echo "test-clock-report: PASS"
 
-test-checks: test-flat-timing test-clamp-check test-slvt-share test-clock-report
+# Budgets below the partition's own figures: every one must fail
+CLOCK_BUDGET_TEST = build/tests/clock_budget
+
+test-clock-budget:
+	rm -rf $(CLOCK_BUDGET_TEST) && mkdir -p $(CLOCK_BUDGET_TEST)
+	if $(MAKE) --no-print-directory -f $(CHECKS_MK) clock-report CLOCK_LEVELS=wme_edit \
+	     CLOCK_MODES_wme_edit=func_on CLOCK_CORNERS=SS CLOCK_OUT=$(CLOCK_BUDGET_TEST)/run \
+	     CLOCK_SKEW_wme_edit="clk 5" CLOCK_WINDOW="-5 5" CLOCK_SLEW_LIMIT=15 \
+	     > $(CLOCK_BUDGET_TEST)/run.log 2>&1; then \
+	  echo "test-clock-budget: the report passed budgets below its own figures"; exit 1; \
+	fi
+	grep "FAIL wme_edit func_on SS: clk register skew .* budget 5 ps" $(CLOCK_BUDGET_TEST)/run.log
+	grep "FAIL wme_edit func_on SS: clk .* window -5 to 5 ps" $(CLOCK_BUDGET_TEST)/run.log
+	grep "FAIL wme_edit func_on SS: clock tree slew .* limit 15 ps" $(CLOCK_BUDGET_TEST)/run.log
+	@echo "test-clock-budget: PASS"
+
+test-checks: test-flat-timing test-clamp-check test-slvt-share test-clock-report test-clock-budget
