@@ -73,6 +73,7 @@ ECO_RESULTS = $(CURDIR)/build/flow/babol_wme-eco/results
 .PHONY: eco eco-vt eco-finish
 eco-vt:
 	$(call run,babol_wme,eco_vt) ECO_RESULTS=$(ECO_RESULTS)
+	$(call run,babol_wme,eco_apply) ECO_RESULTS=$(ECO_RESULTS)
 	$(MAKE) --no-print-directory eco-finish VARIANT=eco
 
 eco:
@@ -81,6 +82,19 @@ eco:
 
 eco-finish:
 	$(call orfs,babol_wme) do-6_report do-gds
+
+# A swap that would change a cell's footprint must stop the stage.
+ECO_TEST = $(CURDIR)/build/tests/eco_apply
+
+.PHONY: test-eco-apply
+test-eco-apply:
+	rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	grep -m 1 "BUFx2_ASAP7_75t_" build/flow/babol_wme/results/6_final.v | awk '{ print $$2, "BUFx12_ASAP7_75t_L" }' > $(ECO_TEST)/swaps.txt
+	if $(call run,babol_wme,eco_apply) ECO_RESULTS=$(ECO_TEST) > $(ECO_TEST)/run.log 2>&1; then \
+	  echo "test-eco-apply: the stage took a swap that changes a footprint"; exit 1; \
+	fi
+	grep "would change its footprint" $(ECO_TEST)/run.log
+	@echo "test-eco-apply: PASSED"
 
 lane:
 	$(MAKE) --no-print-directory place LEVEL=wme_lane
@@ -155,6 +169,7 @@ clean-flow:
 include flow/checks.mk
 include sim/power/power.mk
 include sim/scan/scan.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------- model
 .PHONY: model-test lane-schedule
@@ -203,6 +218,7 @@ signoff:
 	$(MAKE) --no-print-directory finish LEVEL=wme_edit
 	$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=6_final
 	$(MAKE) --no-print-directory finish LEVEL=babol_wme
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory macro-views
 	signoff run signoff/wme_edit.toml -j $(SIGNOFF_JOBS) --out build/signoff/wme_edit
 	signoff run signoff/babol_wme.toml -j $(SIGNOFF_JOBS) --out build/signoff/babol_wme
@@ -226,4 +242,21 @@ project-checks:
 	$(MAKE) --no-print-directory -k scan-sim reset-sim power-cycle-sim
 
 # -------------------------------------------------------------------- CI
-ci: model-test signoff-function reset-sim test-reset-sim ci-flow signoff-early test-check-floorplan
+# Two branches side by side: the bench with its mutants and coverage on
+# SIGNOFF_JOBS threads, and the flow on NUM_CORES. The SRAM views that both
+# read are written first.
+.PHONY: ci-function ci-layout
+
+ci: macro-views
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory signoff-function
+	$(MAKE) --no-print-directory reset-sim
+	$(MAKE) --no-print-directory test-reset-sim
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory test-check-floorplan

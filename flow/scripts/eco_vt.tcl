@@ -128,8 +128,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ------------------------------------------------------------------ swaps
+# The swaps are written out and made on a fresh copy of the routed
+# database (eco_apply.tcl). Made here, with the global router's
+# incremental mode started, they took the wires of 672 nets with them.
 set output $::env(ECO_RESULTS)
 file mkdir $output
-write_db $output/6_1_fill.odb
-write_sdc -no_timestamp $output/6_1_fill.sdc
-puts "eco_vt: $output/6_1_fill.odb"
+set swaps [open $output/swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { $master ne [dict get $masters [$inst getName]] } {
+    puts $swaps "[$inst getName] [$master getName]"
+    incr count
+  }
+}
+close $swaps
+puts "eco_vt: $count swaps written to $output/swaps.txt"

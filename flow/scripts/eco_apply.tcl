@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------
+# eco_apply.tcl
+# Threshold swaps made on a fresh copy of the routed top
+# ------------------------------------------------------------------------
+
+# Only the database is read here: no timer, resizer or global router, so
+# a swap touches nothing but the instance's master.
+read_db $::env(RESULTS_DIR)/6_final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set output $::env(ECO_RESULTS)
+
+proc wire_count { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getWire] ne "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
+set wires_before [wire_count $block]
+
+set swaps [open $output/swaps.txt]
+set count 0
+while { [gets $swaps line] >= 0 } {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    error "eco_apply: no instance $name or master $master_name"
+  }
+  set old [$inst getMaster]
+  if { [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] } {
+    error "eco_apply: $name would change its footprint ([$old getName] to $master_name)"
+  }
+  $inst swapMaster $master
+  incr count
+}
+close $swaps
+
+# ------------------------------------------------------------------ check
+set wires_after [wire_count $block]
+if { $wires_after != $wires_before } {
+  error "eco_apply: $wires_before wired nets before the swaps, $wires_after after"
+}
+puts "eco_apply: $count swaps made, $wires_after wired nets kept"
+
+write_db $output/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $output/6_1_fill.sdc
