@@ -17,6 +17,8 @@ SLOTS = 4
 CONTEXT_GAP = 16
 START_SPACING = 8
 MAP_KNOWN_CYCLE = 3
+LAST_START_CYCLE = 2
+HOLD_IDLE_CYCLES = 2
 WRITE_BACK_CYCLE = 6
 SPECULATIVE_BLOCKS = 1
 CONTENT = 0
@@ -183,6 +185,15 @@ class LanePool:
         if sample.kind == WARM:
             previous = self.previous_of(sample)
             sample.next_block = list(previous.speculative)
+            self.abort_refresh(cycle)
+
+    # A warm start aborts a refresh in flight, so that the lane is free for
+    # block 1 of both keys. The refresh is issued again later.
+    def abort_refresh(self, cycle):
+        for number, job in enumerate(self.lanes):
+            if job is not None and job.purpose == "refresh":
+                self.abort(job, cycle)
+                self.lanes[number] = None
 
     def cold_start(self, sample, cycle):
         for number, job in enumerate(self.lanes):
@@ -227,9 +238,14 @@ class LanePool:
             return True
         return block * cenc.BLOCK_BYTES + cenc.BLOCK_BYTES - 1 <= sample.position[key]
 
+    # No block is started once the last beat is past cycle 2, since it
+    # could not be ready before that beat is selected. The rest of a map
+    # that runs past TLAST is therefore never issued.
     def stream_request(self, cycle):
         candidates = []
         for sample in self.active:
+            if cycle > sample.last_cycle + LAST_START_CYCLE:
+                continue
             for key in (CONTENT, LOCAL):
                 while (sample.next_block[key] < sample.blocks
                        and self.passed(sample, key, sample.next_block[key])):
@@ -263,12 +279,17 @@ class LanePool:
         sample.speculative[key] += 1
         return Job("stream", key, sample.context, sample.sequence + 1, block, cycle)
 
-    # A refresh of the latest sample's context waits for a cycle without a
-    # beat on the port, so that it never takes a lane from a warm successor.
+    # A refresh of the latest sample's context starts only after two cycles
+    # in a row without a beat on the port, so that it takes no lane while a
+    # stream below full rate still runs. No refresh starts in cycles 1 to 3
+    # of a sample start, while the key RAM is read and the blocks planned.
     def refresh_request(self, cycle):
         if any(job is not None and job.purpose == "refresh" for job in self.lanes):
             return None
-        held = self.latest_context if cycle in self.beat_cycles else None
+        if any(0 < cycle - sample.first_cycle <= MAP_KNOWN_CYCLE for sample in self.active):
+            return None
+        recent = {cycle - number for number in range(1, HOLD_IDLE_CYCLES + 1)}
+        held = self.latest_context if recent & self.beat_cycles else None
         owed = sorted(tag for tag, pending in self.refresh_pending.items()
                       if pending and tag[0] != held)
         if not owed:
@@ -496,6 +517,10 @@ def ranges(values):
 # ------------------------------------------------------------------------
 
 REVIEW_LENGTHS = (24, 25, 28, 29, 34, 35)
+
+# Offered rates of the source contract at each lane count
+CONTRACT_RATES = {2: (705, 640)}
+
 COMMAND = "python3 -m model.schedule --output runs/lane_schedule.rst"
 
 
@@ -536,6 +561,8 @@ def lane_rows(lanes, lengths):
     rows += rate_rows(lanes, FULL_RATE, lengths, rate == FULL_RATE)
     if rate < FULL_RATE:
         rows += rate_rows(lanes, rate, lengths, True)
+    for contract_rate in CONTRACT_RATES.get(lanes, ()):
+        rows += rate_rows(lanes, contract_rate, lengths, True)
     return rows
 
 

@@ -673,11 +673,25 @@ module wme_lane_pool #(
 
   assign unplanned_ready = lane_ready & ~plan_valid_q;
   assign refresh_lane = unplanned_ready & ~(unplanned_ready - 1'b1);
-  // A refresh of the latest sample's context starts only in the cycle
-  // after a cycle without an input beat, so that it takes no lane from a
-  // warm successor.
+
+  // A refresh of the latest sample's context starts only after two cycles
+  // in a row without an input beat. Below full rate single idle cycles
+  // come every few beats, and a refresh in one of them would take a lane
+  // from the stream for 11 cycles.
+  logic beat_before_q;
+  logic beat_recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_before_q <= 1'b0;
+    end else begin
+      beat_before_q <= stage1_valid;
+    end
+  end
+
+  assign beat_recent = stage1_valid || beat_before_q;
   assign refresh_started = refresh_read_q && |unplanned_ready && !cold_fill_q
-                         && !(stage1_valid && refresh_read_context_q == latest_context);
+                         && !(beat_recent && refresh_read_context_q == latest_context);
   assign refresh_aborted = refresh_busy_q && |(refresh_lane_q & lane_abort);
 
   always_comb begin
@@ -801,7 +815,10 @@ module wme_lane_pool #(
       logic [1:0] slot;
       key = plan_key_q[lane];
       slot = allocate_slot[2 * (32'(key) * LANES + lane) +: 2];
-      lane_abort[lane] = cold_start && !lane_ready[lane];
+      // A warm start also aborts a refresh in flight, which would
+      // otherwise hold the lane that block 1 of both keys needs.
+      lane_abort[lane] = (cold_start && !lane_ready[lane])
+                       || (decide_warm && refresh_busy_q && refresh_lane_q[lane]);
       lane_start[lane] = job_start[lane] || (refresh_started && refresh_lane[lane])
                        || (cold_start && cold_lane[lane]) || (cold_fill_q && cold_lane[lane]);
       // The incremented RAM counter enters at the last mux level, since it

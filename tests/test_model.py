@@ -637,16 +637,62 @@ def test_refresh_of_latest_context_waits_for_idle_cycle():
 
     # Context 9 is not the latest, so its refresh goes while beats arrive
     assert refresh_starts(pool.trace, 9)[0] < sample.last_cycle
-    assert refresh_starts(pool.trace, 0) == [sample.last_cycle + 1, sample.last_cycle + 12]
+    assert refresh_starts(pool.trace, 0) == [sample.last_cycle + 3, sample.last_cycle + 14]
 
 
 def test_refresh_of_latest_context_uses_gaps_between_beats():
     pool = schedule.LanePool(4)
     pool.trace = []
-    cycles = schedule.arrival_cycles(64, 500, 16)
+    cycles = schedule.arrival_cycles(64, 400, 16)
     pool.add_sample(schedule.make_sample(0, cycles, [(0, 128, True)]))
     sample, = pool.run(extra_cycles=40)
     starts = refresh_starts(pool.trace, 0)
     assert starts[0] < sample.last_cycle
-    assert not set(starts) & set(sample.cycles)
+    assert not {start - 1 for start in starts} & set(sample.cycles)
+    assert not {start - 2 for start in starts} & set(sample.cycles)
     assert not sample.missed
+
+
+def test_refresh_hold_back_needs_two_idle_cycles():
+    # Beats every other cycle leave no two idle cycles in a row, so the
+    # refresh of the latest context waits for the end of the sample, and
+    # its lanes stay with the stream.
+    pool = schedule.LanePool(2)
+    pool.trace = []
+    cycles = schedule.arrival_cycles(64, 500, 16)
+    pool.add_sample(schedule.make_sample(0, cycles, [(0, 128, True)]))
+    sample, = pool.run(extra_cycles=40)
+    assert refresh_starts(pool.trace, 0)[0] == sample.last_cycle + 3
+    assert not sample.missed
+
+
+def test_no_block_past_tlast():
+    # The map runs 125 blocks past the 32-beat sample, and no block of it
+    # starts after cycle 2 of its last beat.
+    for lanes in (2, 3, 4):
+        pool = schedule.LanePool(lanes)
+        pool.trace = []
+        pool.add_sample(schedule.make_sample(0, range(16, 48), [(10, 2000, True)]))
+        pool.add_sample(schedule.make_sample(0, range(348, 476), [(6, 250, True)]))
+        first, second = pool.run(extra_cycles=40)
+        starts = block_starts(pool.trace, 0)
+        assert max(starts.values()) <= first.last_cycle + 2
+        assert len(starts) < 2 * first.blocks
+        assert second.kind == schedule.WARM
+
+
+def test_warm_start_aborts_refresh():
+    # A commit to context 9 lands in the idle gap, and its refresh would
+    # hold a lane into the warm sample, whose block 1 would then be late.
+    pool = schedule.LanePool(2, armed=(0, 9))
+    pool.trace = []
+    first = schedule.arrival_cycles(16, 705, 16)
+    second = schedule.arrival_cycles(40, 705, first[-1] + 61)
+    pool.add_sample(schedule.make_sample(0, first, [(9, 23, True)]))
+    pool.add_commit(second[0] - 2, 9, schedule.CONTENT)
+    pool.add_sample(schedule.make_sample(0, second, [(0, 80, True)]))
+    _, sample = pool.run(extra_cycles=40)
+    assert sample.kind == schedule.WARM
+    assert f"{second[0] + 1:6d}  abort R c9 C" in pool.trace
+    assert not sample.missed
+    assert pool.head_valid_from[9, schedule.CONTENT] is not None
