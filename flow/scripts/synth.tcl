@@ -3,7 +3,21 @@
 # Flow synthesis with scan flops in the netlist
 # ------------------------------------------------------------------------
 
+# ---------------------------------------------------------- register names
+# The stock script maps the flops itself, so its dfflibmap is wrapped for
+# the length of the script. Every net is split to bits first and each flop
+# without a name of its own is named after its Q wire, so that the netlist
+# keeps the RTL register name of every bit. The pass rename is called
+# through yosys because Tcl's own rename shadows it.
+proc dfflibmap {args} {
+  yosys splitnets
+  yosys rename -wire t:*DFF*
+  yosys dfflibmap {*}$args
+}
+
 source $::env(SCRIPTS_DIR)/synth.tcl
+
+rename dfflibmap {}
 
 # ------------------------------------------------------------ scan flops
 # Every plain flop becomes its scan twin here, before the constraints are

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------
 # synth_canonicalize.tcl
-# Case tables mapped to logic before synthesis
+# Case tables and register arrays mapped before synthesis
 # ------------------------------------------------------------------------
 
 # The front end turns case tables (the S-boxes) into ROMs. Mapped to logic
@@ -9,6 +9,13 @@
 # the table.
 memory_collect
 memory_map -rom-only
+opt_clean
+
+# Register arrays become flops here too, one word each, before the memory
+# passes widen a fully written array into a single word. A widened array
+# numbers its flops across that word (stage4_bound[0][16] held word 1,
+# bit 0), and the comparison with the RTL paired them with the wrong bits.
+memory_map
 opt_clean
 
 # Wrappers that the constraints and the scan stitching find by name stay
