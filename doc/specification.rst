@@ -290,18 +290,22 @@ The lane pool serves requests in this order of priority:
    block), and the aborted work is issued again later.
 2. Stream blocks of the current sample, interleaved by deadline (content j,
    local j, content j + 1, ...), each while its key's slot buffer has a free
-   slot. Once the sample's last beat has reached cycle 2, no further block of
-   it is started, since it could not be ready before that beat is selected;
-   the blocks of a map that runs past TLAST are therefore never issued.
+   slot. No block of a sample is started after cycle 2 of its last beat,
+   since it could not be ready before that beat is selected, so the blocks
+   of a map that runs past TLAST are never issued.
 3. Block 0 of both keys for the context's next sample, from the
    written-back counter blocks, so that a same-context successor starts
    warm. Blocks 1 onwards of a warm sample are requested from cycle 3 of its
    first beat, once its map total is known, so that no block is started for
    a short successor that does not need it.
 4. Head refreshes, one at a time, lowest context first. A refresh of the
-   context of the latest sample is issued only in the cycle after a cycle
-   without an input beat, because a warm successor does not need it and
-   would lose the lane.
+   context of the latest sample starts only after two cycles in a row
+   without an input beat, because a warm successor does not need it. Below
+   full rate a single idle cycle comes every few beats, and a refresh
+   started in one would hold a stream lane for 11 cycles. No refresh starts
+   in cycles 1 to 3 of a sample start, and a warm start aborts a refresh in
+   flight, as a cold start does, so that blocks 1 of both keys find free
+   lanes. An aborted refresh is issued again later.
 
 4.4 Keystream buffers
 ---------------------
@@ -323,11 +327,32 @@ are ready in cycle 13, which serves a fully protected sample from its first
 beat. At fewer lanes, the first block of the local key for bytes 16 to 31
 comes late, and the sample needs clear bytes ahead of its protected data. The
 figures below come from the reference model's cycle-level lane schedule
-(``model/schedule.py``) with the rules of sections 4.2 to 4.4. The design is
-built with LANES = 2 (section 9.1), whose source contract is stated there:
-at most 640 protected beats per 1,000 cycles, same-context back-to-back
-samples of at least 128 beats, and at least 6 clear bytes ahead of the
-protected data of a sample after a context change.
+(``model/schedule.py``) with the rules of sections 4.2 to 4.4.
+
+The design is built with LANES = 2 (section 9.1). Its source contract is at
+most 705 protected beats per 1,000 cycles, same-context back-to-back samples
+of at least 213 beats, or of at least 96 beats in whole blocks (a multiple
+of 8 beats), and at least 6 clear bytes ahead of the protected data of a
+sample after a context change. The table below gives the patterns that are
+served in full at LANES = 2. Outside them a beat may pass as received
+(section 2.4). The testbench's workload run offers 256-beat samples at 705
+beats per 1,000 cycles and measures 705, with every beat processed and a
+latency of 12 cycles (``signoff run signoff/babol_wme.toml --only
+lock,design,bench``).
+
+===================================  ===================================  ============  ============
+Pattern                              Sample length (beats)                Offered rate  Served
+                                                                          (per 1,000)   in full
+===================================  ===================================  ============  ============
+Same context, back to back           213 and more                         705           yes
+Same context, back to back           96 to 212, a multiple of 8           705           yes
+Same context, back to back           other lengths below 213              705           no
+Same context, back to back           52 and more                          640           yes
+Context change, 16 idle cycles       any, with at least 6 clear bytes     705           yes
+                                     ahead of the protected data
+Cold, fully protected                any                                  705           no, some of
+                                                                                        beats 8 to 88
+===================================  ===================================  ============  ============
 
 .. include:: ../runs/lane_schedule.rst
 
@@ -490,6 +515,49 @@ four-phase handshake whose request and acknowledge are synchronized with two
 flip-flops (``wme_sync``), and the address and data are held stable while the
 request is high.
 
+The clock tree budgets follow from the ``clk`` timing budget. Of the
+1,000 ps period, 30 ps go to setup uncertainty, and the 5% derates on the
+unshared parts of the launch and capture clock paths take up to 10% of
+the insertion delay, about 38 ps at the top's 380 ps. A register skew of
+50 ps brings the clock's share to about 120 ps and leaves 880 ps for
+clock-to-Q, logic and setup. On the hold side the same skew, 8 ps of
+uncertainty and the derate add up to about 100 ps, which hold repair must
+cover with buffers, so a larger skew costs area and power before it costs
+the period. ``hclk`` has 2,500 ps with 75 ps of uncertainty and the same
+hold terms, so it is held to the same 50 ps. The partition's own tree
+measured 11.5 ps at the slow corner, and the top's mean register arrival
+380 ps, in the run record "Clock trees and macro clock pins". The
+partition is given 20 ps, so that a path from a top register into the
+partition sees at most the top's skew plus the pin window below.
+
+A macro clock pin may lead the mean register arrival of its level by up
+to 50 ps and trail it by up to 25 ps. An early macro clock takes time from
+the write and address paths, which are short, and gives it to the read
+paths, which carry the macro's access time. The late side is half the
+register skew budget. The partition's clock pin is held to the same
+window once the partition's own insertion delay (the clock tree path of
+its timing view) is added, because its registers are clocked that much
+later than the pin.
+
+Every pin of the clock tree (ports, buffers, clock gates, muxes and the
+clock pins of registers, macros and the partition) has a slew of at most
+60 ps. This is the limit that sign-off applies at register clock pins,
+applied to every stage so that no buffer's delay depends on a slow input
+edge. In scan shift the clock gates are held open by ``scan_en``, and
+their registers are measured there as in every other mode.
+
+The budgets below hold at every mode and corner, on the routed database
+with extracted parasitics, and ``make clock-report`` fails where one is
+missed.
+
+=========  ======  =============  ==============================  ==================
+Level      Clock   Register skew  Macro and partition clock pins  Clock tree slew
+=========  ======  =============  ==============================  ==================
+babol_wme  clk     50 ps          50 ps early to 25 ps late       60 ps at every pin
+babol_wme  hclk    50 ps          (none on hclk)                  60 ps at every pin
+wme_edit   clk     20 ps          50 ps early to 25 ps late       60 ps at every pin
+=========  ======  =============  ==============================  ==================
+
 8.2 Resets
 ----------
 
@@ -524,6 +592,15 @@ clock gates before the rest, and LANES was then set from the first full
 synthesis to the value whose total comes nearest 52,000 cells.
 
 .. include:: ../runs/lane_choice.rst
+
+The contract of 640 protected beats per 1,000 cycles in the record above was
+set while a refresh of the latest sample's context could start after a
+single idle cycle. Below full rate such a cycle comes every two or three
+beats, so a refresh owed after every counter write-back took a stream lane
+for 11 cycles in each sample. With the refresh held until two idle cycles in
+a row, and aborted by a warm start (section 4.3), two lanes serve 705
+protected beats per 1,000 cycles, and the source contract at LANES = 2 is
+the one of section 4.5.
 
 10. Floorplan
 =============
@@ -582,11 +659,41 @@ delay, AHB 1.0 ns input and 1.1 ns output, all against the mean clock arrival.
 11.2 IR drop
 ------------
 
-The static drop limit is 3% at 1.25 times the peak workload, so 2.4% at the
-measured peak workload. VDD is held to 2.1% at the top. VDD_WM gets 2.1% from
-the bumps to the partition pins and 0.3% inside the partition. Macro power for
-the analysis is 2.0 mW for each 64x256 and 256x64 macro and 1.0 mW for each
-smaller one, counted once.
+The static drop on VDD and VDD_WM is at most 3% of the supply at 1.25 times
+the peak workload. The drop is linear in the load current, and sign-off has
+no setting that scales power, so the factor is taken into the limit instead.
+The limit at the measured peak workload is 3% / 1.25 = 2.4%.
+
+The peak workload is the testbench's workload run (``+test=workload``). After
+its tables are loaded, it sends 18 samples of 256 beats of one context back to
+back at the source contract's rate (section 4.5). Every beat is protected but
+the first sample's clear lead. Both lanes are busy at the lanes' sustained
+rate of 711 protected beats per 1,000 cycles (section 4.5), and the workload
+goal holds the run to at least 700. The first whole sign-off runs were made at
+640, at which each lane waits about one cycle in ten. A slice's data is one
+protected range of the map (section 3.3), so a sample has at most four slices
+and its four edit records can edit each of them. The workload's samples are
+one protected range each and carry all four records, so every slice is
+edited, at the most edits a sample can have. Every macro is counted as
+active, at 2.0 mW for each 64x256 and 256x64 macro and 1.0 mW for each
+smaller one, added once to each instance because the macro views carry no
+power of their own. Power is computed at the typical corner in the functional
+mode with the domain on, from the run's activity between 1,000 and 6,900 ns.
+This window holds only back-to-back samples and leaves out the table loading,
+the cold first sample and the drain.
+
+The drops of the two levels add for the partition's cells, because VDD_WM and
+VSS run over the top's grid from the bumps to the partition's pins and then
+over the partition's grid to its cells. VDD feeds only the top's cells and
+has no connection to VDD_WM. The shares of the two levels are listed below.
+
+=======  ==============================  =========  =====  =========================
+Rail     Top, bumps to cells or to pins  Partition  Sum    Sum at 1.25 times the load
+=======  ==============================  =========  =====  =========================
+VDD      2.1%                            (none)     2.1%   2.625%
+VDD_WM   2.1%                            0.3%       2.4%   3.0%
+VSS      2.1%                            0.3%       2.4%   3.0%
+=======  ==============================  =========  =====  =========================
 
 11.3 Vt mix
 -----------

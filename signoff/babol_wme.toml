@@ -9,8 +9,8 @@ patience = 4
 [files]
 # The netlist after scan enables are connected (flow/scripts/scan_insert.tcl)
 synth = "build/flow/babol_wme/results/2_1_floorplan_scan.v"
-odb   = "build/flow/babol_wme/results/6_final.odb"
-gds   = "build/flow/babol_wme/results/6_final.gds"
+odb   = "build/flow/babol_wme-eco/results/6_final.odb"
+gds   = "build/flow/babol_wme-eco/results/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -63,6 +63,17 @@ name = "wme_edit"
 lef  = "build/flow/wme_edit/abstract/wme_edit.lef"
 gds  = "build/flow/wme_edit/results/6_final.gds"
 lib  = { slow = "build/flow/wme_edit/abstract/wme_edit_slow.lib", typical = "build/flow/wme_edit/abstract/wme_edit_typical.lib", fast = "build/flow/wme_edit/abstract/wme_edit_fast.lib" }
+
+# ---------------------------------------------------------------- power
+# Activity of the workload run over its back-to-back protected samples
+# only, after the table loading and the cold first sample and before the
+# drain. The first of the 18 samples of 256 beats starts at about 560 ns,
+# so the window stays inside the stream at any rate from 640 to 711
+# protected beats per 1,000 cycles. The partition uses the same window.
+[power]
+workload = "test=workload"
+from_ns  = 1000
+to_ns    = 6900
 
 # ------------------------------------------------------------ inserted
 # Scan flops are swapped in at synthesis, and their enables and chains

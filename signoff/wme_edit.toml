@@ -54,6 +54,17 @@ name  = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.sv"]
 lib   = "build/views/fakeram7_256x32.lib"
 
+# ---------------------------------------------------------------- power
+# Activity of the top's workload run over its back-to-back protected
+# samples only, after the table loading and the cold first sample and
+# before the drain. The first of the 18 samples of 256 beats starts at
+# about 560 ns, so the window stays inside the stream at any rate from
+# 640 to 711 protected beats per 1,000 cycles. Move it with the bench.
+[power]
+workload = "test=workload"
+from_ns  = 1000
+to_ns    = 6900
+
 # ---------------------------------------------------------- port budgets
 # The partition's share of the top's cycles, derived in
 # constraints/wme_edit/budgets.tcl
