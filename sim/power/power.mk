@@ -3,13 +3,14 @@
 # Reset and power-cycle simulation targets
 # ------------------------------------------------------------------------
 
-PC_NETLIST_TOP  ?= build/flow/babol_wme/results/6_final.v
+PC_NETLIST_TOP  ?= build/flow/babol_wme-eco/results/6_final.v
 PC_NETLIST_EDIT ?= build/flow/wme_edit/results/6_final.v
 PC_WORK         ?= build/power_sim
 PC_UNCLAMP      ?= u_clamp_mask/g_bit[3].u_clamp
+PC_SKIP_RELOAD  ?= payload
 PC_PYTHON        = PYTHONDONTWRITEBYTECODE=1 python3
 
-.PHONY: reset-sim test-reset-sim power-cycle-sim test-power-cycle-sim
+.PHONY: reset-sim test-reset-sim power-cycle-sim test-power-cycle-sim test-power-cycle-reload
 
 # ------------------------------------------------------------- reset, RTL
 reset-sim:
@@ -42,3 +43,16 @@ test-power-cycle-sim:
 	fi
 	grep -m 1 "clamp outputs .* while isolated" $(PC_WORK)/power_unclamped.log
 	@echo "test-power-cycle-sim: PASSED"
+
+# The payload (or the records) is not written after power-up, while the
+# model still expects the edits, and the run must fail on its first edit
+# check.
+test-power-cycle-reload:
+	mkdir -p $(PC_WORK)
+	if $(PC_PYTHON) sim/power/run_power_cycle.py --top-netlist $(PC_NETLIST_TOP) \
+	     --edit-netlist $(PC_NETLIST_EDIT) --work $(PC_WORK)/power_no_reload \
+	     --skip-reload $(PC_SKIP_RELOAD) > $(PC_WORK)/power_no_reload.log; then \
+	  echo "test-power-cycle-reload: the simulation passed without a table reload"; exit 1; \
+	fi
+	grep -m 1 "BENCH FAIL" $(PC_WORK)/power_no_reload.log | grep "after power-up, edit check"
+	@echo "test-power-cycle-reload: PASSED"

@@ -16,6 +16,7 @@ module power_cycle_tb;
   localparam int MAX_REPORTS  = 10;
   localparam int FAIL_LIMIT   = 100;
   localparam int MAX_MARKS    = 256;
+  localparam int MIN_OFF      = 4;
 
   localparam logic [31:0] VECTOR_MAGIC = 32'h574D_4556;
 
@@ -178,6 +179,8 @@ module power_cycle_tb;
   bit          domain_off = 1'b0;
   bit          outputs_forced = 1'b0;
   int          power_ups = 0;
+  longint      power_off_edge = 0;
+  longint      power_off_cycles = -1;
   int          unknown_flops_at_power_up = -1;
   int          unknown_flops_at_release = -1;
 
@@ -195,14 +198,18 @@ module power_cycle_tb;
   int          beats_on_before = 0;
   int          beats_isolated = 0;
   int          beats_on_after = 0;
+  int          beats_off = 0;
   int          edited_before = 0;
   int          edited_after = 0;
   int          edits_withheld = 0;
   int          latency_on = -1;
   int          latency_isolated = -1;
+  int          latency_off_min = -1;
+  int          latency_off_max = -1;
   int          isolated_cycles = 0;
   int          unknown_input_cycles = 0;
   int          clamp_failures = 0;
+  int          edit_failures = 0;
 
   // A broken clamp fails every cycle, so the run stops early
   function automatic void fail(input string text);
@@ -260,9 +267,14 @@ module power_cycle_tb;
   // From isolation to power-good every partition output is forced
   // unknown. While VDD_WM is off every partition flop is held unknown,
   // and the macros lose their contents when the supply goes and again
-  // when it returns.
+  // when it returns. At each isolation edge the mask and BIST fail bits
+  // must be zero. The scan outputs are left out, because in functional
+  // mode they carry the last flop of each chain.
   task automatic set_isolation(input logic value);
     if (value === 1'b1 && wm_iso_en !== 1'b1) begin
+      if (mask_and_bist_inputs() !== '0) begin
+        fail($sformatf("mask and BIST outputs %b as wm_iso_en rises", mask_and_bist_inputs()));
+      end
       force_partition_outputs();
       outputs_forced = 1'b1;
     end
@@ -275,6 +287,9 @@ module power_cycle_tb;
         outputs_forced = 1'b0;
       end
       unknown_flops_at_release = unknown_partition_flops();
+      if (mask_and_bist_inputs() !== '0) begin
+        fail($sformatf("mask and BIST outputs %b as wm_iso_en falls", mask_and_bist_inputs()));
+      end
     end
     wm_iso_en = value;
   endtask
@@ -285,12 +300,17 @@ module power_cycle_tb;
         fail("VDD_WM switched off without isolation");
       end
       wm_pwr_good = 1'b0;
+      power_off_edge = edge_count;
       force_partition_flops();
       clear_partition_memories();
       domain_off = 1'b1;
     end else begin
       wm_pwr_good = 1'b1;
       if (domain_off) begin
+        power_off_cycles = edge_count - power_off_edge;
+        if (power_off_cycles < MIN_OFF) begin
+          fail($sformatf("wm_pwr_good low for %0d cycles, under the minimum of %0d", power_off_cycles, MIN_OFF));
+        end
         clear_partition_memories();
         release_partition_flops();
         if (outputs_forced) begin
@@ -348,6 +368,7 @@ module power_cycle_tb;
     logic [63:0] expected;
     bit          edited;
     bit          differs;
+    string       phase;
     if (fifo_count == 0) begin
       fail($sformatf("output beat %h with no input beat in flight", m_axis_tdata));
       return;
@@ -358,14 +379,40 @@ module power_cycle_tb;
     expected = expected_word(sample, fifo_beat[fifo_head]);
     edited = word[35];
     differs = expected[18] && expected[47:32] != expected[15:0];
-    if (latency != LATENCY) begin
-      fail($sformatf("sample %0d beat %0d out after %0d cycles", sample, fifo_beat[fifo_head], latency));
+    if (domain_off) begin
+      phase = "VDD_WM off";
+    end else if (wm_iso_en === 1'b1) begin
+      phase = "isolated";
+    end else if (power_ups == 0) begin
+      phase = "before power-down";
+    end else begin
+      phase = "after power-up";
     end
+    if (latency != LATENCY) begin
+      fail($sformatf("%s, sample %0d beat %0d out after %0d cycles", phase, sample, fifo_beat[fifo_head],
+                     latency));
+    end
+
+    // A wrong beat of an edited sample after power-up is an edit check
+    // failure, which the skipped-reload test looks for.
     if (m_axis_tdata !== expected[15:0] || m_axis_tuser !== fifo_user[fifo_head]
         || m_axis_tlast !== fifo_last[fifo_head]) begin
-      fail($sformatf("sample %0d beat %0d: tdata %h tuser %0d tlast %b, expected %h %0d %b (input %h)",
-                     sample, fifo_beat[fifo_head], m_axis_tdata, m_axis_tuser, m_axis_tlast, expected[15:0],
-                     fifo_user[fifo_head], fifo_last[fifo_head], fifo_data[fifo_head]));
+      if (edited && power_ups > 0 && wm_iso_en !== 1'b1) begin
+        edit_failures++;
+        phase = "after power-up, edit check";
+      end
+      fail($sformatf("%s, sample %0d beat %0d: tdata %h tuser %0d tlast %b, expected %h %0d %b (input %h)",
+                     phase, sample, fifo_beat[fifo_head], m_axis_tdata, m_axis_tuser, m_axis_tlast,
+                     expected[15:0], fifo_user[fifo_head], fifo_last[fifo_head], fifo_data[fifo_head]));
+    end
+    if (domain_off) begin
+      beats_off++;
+      if (latency_off_min < 0 || latency < latency_off_min) begin
+        latency_off_min = latency;
+      end
+      if (latency > latency_off_max) begin
+        latency_off_max = latency;
+      end
     end
     if (wm_iso_en === 1'b1) begin
       beats_isolated++;
@@ -637,10 +684,14 @@ module power_cycle_tb;
 
   task automatic finish_run();
     failures += u_master.protocol_errors;
+    $display("FIGURE samples %0d", sample_total);
     $display("FIGURE cycles %0d", edge_count);
     $display("FIGURE beats_before_power_down %0d", beats_on_before);
     $display("FIGURE beats_isolated %0d", beats_isolated);
     $display("FIGURE beats_after_power_up %0d", beats_on_after);
+    $display("FIGURE power_off_cycles %0d", power_off_cycles);
+    $display("FIGURE beats_while_off %0d, latency %0d to %0d cycles", beats_off, latency_off_min,
+             latency_off_max);
     $display("FIGURE latency_cycles_on %0d", latency_on);
     $display("FIGURE latency_cycles_isolated %0d", latency_isolated);
     $display("FIGURE edited_beats_before_power_down %0d", edited_before);
@@ -652,9 +703,10 @@ module power_cycle_tb;
     $display("FIGURE partition_flops_unknown_at_isolation_release %0d of %0d", unknown_flops_at_release,
              PARTITION_FLOPS);
     $display("FIGURE clamp_failures %0d", clamp_failures);
+    $display("FIGURE edit_check_failures_after_power_up %0d", edit_failures);
 
     // every part of the cycle must have been seen, or the run proves nothing
-    if (beats_isolated == 0 || beats_on_after == 0 || edited_before == 0 || edited_after == 0
+    if (beats_isolated == 0 || beats_off == 0 || beats_on_after == 0 || edited_before == 0 || edited_after == 0
         || unknown_input_cycles == 0 || power_ups == 0) begin
       fail("a part of the power cycle was not exercised");
     end
