@@ -84,8 +84,8 @@ Reset              Minimum length      Clears
                                        RAM contents are kept.
 ``hresetn``        4 ``hclk`` cycles   the AHB front end and ``hclk`` registers (``CTRL``,
                                        ``REFUSED_COUNT``, key staging)
-``wm_pwr_good``    low for 4 ``clk``   the partition's registers, held 16 cycles after it rises
-                   cycles
+``wm_pwr_good``    low for 4 ``clk``   the partition's control registers, held 16 cycles after it
+                   cycles              rises; its data registers are written before they are read
 =================  ==================  =================================================================
 
 A reset of one domain alone leaves the other domain running:

@@ -432,8 +432,11 @@ Software reloads the edit records and payload, the controller lowers
 next sample start. Writes to the edit tables while ``WM_READY`` is low
 complete with an ERROR response and are counted.
 
-``wm_iso_en`` changes only while every partition output is zero, which is the
-reason given for its crossing.
+``wm_iso_en`` changes only while the edit mask and the BIST fail bits are
+zero, which is the reason given for its crossing. The partition's scan
+outputs carry the last flop of each chain in functional mode and may be
+nonzero then; they are read only in scan shift, with the domain on and
+``wm_iso_en`` low.
 
 7. Memories
 ===========
