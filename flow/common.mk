@@ -73,6 +73,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_L -apply_ndr half
 
+# Leaves over CLOCK_LEAF_SPAN are split after the tree. Macro clock pins
+# arrive CLOCK_MACRO_LEAD before the mean register arrival, a hardened
+# block's pin by its own insertion delay; CLOCK_BUFFER_DELAY is a loaded
+# BUFx12 at the slow corner. All in um and ps.
+export CLOCK_LEAF_SPAN       = 45
+export CLOCK_MACRO_LEAD      = 20
+export CLOCK_BUFFER_DELAY    = 20
+export CLOCK_BLOCK_INSERTION = 115
+
 # ------------------------------------------------------------------ routing
 export SKIP_REPORT_METRICS = 1
 

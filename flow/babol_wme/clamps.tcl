@@ -133,3 +133,45 @@ foreach iterm [$partition getITerms] {
   incr placed
 }
 puts "clamps: $placed clamp gates placed at the partition's output pins"
+
+# ------------------------------------------------------------ port buffers
+# The flow's port buffering skips a port whose driver is kept from repair,
+# so a clamp that drives a top-level output (scan_out[18], scan_out[19])
+# gets its port buffer here, beside the clamp.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach iterm [$partition getITerms] {
+  if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set clamp [$load getInst]
+    foreach output [$clamp getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      set port_net [$output getNet]
+      if { [llength [$port_net getBTerms]] == 0 } {
+        continue
+      }
+      set inner [odb::dbNet_create $block [$port_net getName]_clamp]
+      set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+      $clamp setDoNotTouch 0
+      $output disconnect
+      $output connect $inner
+      $clamp setDoNotTouch 1
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $port_net
+      $inner setDoNotTouch 1
+      lassign [$clamp getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "clamps: [$clamp getName] drives port net [$port_net getName] through [$buffer getName]"
+      incr port_buffers
+    }
+  }
+}
+global_connect

@@ -59,6 +59,24 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(LEVEL_DIR)/clamps.tcl
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# ------------------------------------------------------------- clock tree
+# Gated branches are balanced by level against the free ones. With the
+# builder's own clusters (up to 30 sinks over 50 um) the free registers
+# of the first run spread over 62 ps and hclk over 100 ps at SS, most of
+# it in the leaf wires on the lower layers, so clusters are kept small.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 \
+                  -sink_clustering_max_diameter 25 -balance_levels \
+                  -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr half
+export CLOCK_LEAF_SPAN = 30
+
+# ------------------------------------------------------------------- repair
+# Setup lost 35 ps from the tree's repair to the routed database in the
+# first run, so repair works to a margin. Slew and capacitance are
+# repaired with margins for the wires that placement underestimates.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+
 include $(PROJECT_ROOT)/flow/stages.mk
 
 # The partition's timing views are first used by the clock tree's repair
