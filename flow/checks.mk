@@ -74,7 +74,7 @@ test-flat-timing:
 	@echo "test-flat-timing: PASS"
 
 # ----------------------------------------------------------------- clamps
-CLAMP_ODB ?= build/flow/babol_wme/results/6_final.odb
+CLAMP_ODB ?= build/flow/babol_wme-eco/results/6_final.odb
 
 clamp-check:
 	CLAMP_ODB=$(CLAMP_ODB) $(OPENROAD) flow/scripts/clamp_check.tcl
@@ -96,7 +96,7 @@ test-clamp-check:
 
 # ------------------------------------------------------------- SLVT share
 SLVT_LIMIT ?= 28
-SLVT_ODBS  ?= build/flow/babol_wme/results/6_final.odb build/flow/wme_edit/results/6_final.odb
+SLVT_ODBS  ?= build/flow/babol_wme-eco/results/6_final.odb build/flow/wme_edit/results/6_final.odb
 
 slvt-share:
 	SLVT_LIMIT=$(SLVT_LIMIT) SLVT_ODBS="$(SLVT_ODBS)" $(OPENROAD) flow/scripts/slvt_share.tcl
@@ -122,6 +122,9 @@ test-slvt-share:
 CLOCK_OUT        ?= build/clock_report
 CLOCK_LEVELS     ?= babol_wme wme_edit
 CLOCK_CORNERS    ?= SS FF
+# The top is judged after its ECO stage, in its own folder.
+CLOCK_FOLDER_babol_wme = babol_wme-eco
+CLOCK_FOLDER_wme_edit  = wme_edit
 CLOCK_ODB        ?= build/flow/%/results/6_final.odb
 CLOCK_SPEF       ?= build/flow/%/results/6_final.spef
 CLOCK_MODES_babol_wme = func_on func_off scan_shift mbist
@@ -153,7 +156,8 @@ clock-report:
 	@failed=0; \
 	for level in $(CLOCK_LEVELS); do \
 	  { echo "Clock arrival and slew of $$level (late, derated, rising edge)"; \
-	    echo "database $(subst %,$$level,$(CLOCK_ODB)), parasitics $(subst %,$$level,$(CLOCK_SPEF))"; \
+	    folder=$$level; [ $$level != babol_wme ] || folder=$(CLOCK_FOLDER_babol_wme); \
+	    echo "database $$(echo '$(CLOCK_ODB)' | sed "s|%|$$folder|"), parasitics $$(echo '$(CLOCK_SPEF)' | sed "s|%|$$folder|")"; \
 	    for run in $(CLOCK_RUNS); do \
 	      case $$run in $$level/*) ;; *) continue ;; esac; \
 	      cat $(CLOCK_OUT)/$$run.txt 2>/dev/null || echo "$$run: FAIL, no result"; \
@@ -169,8 +173,8 @@ clock-report:
 $(CLOCK_OUT)/%.txt:
 	CLOCK_LEVEL=$(patsubst %/,%,$(dir $*)) CLOCK_MODE=$(call mode_of,$(notdir $*)) \
 	CLOCK_CORNER=$(call corner_of,$(notdir $*)) CLOCK_OUT=$(CLOCK_OUT)/$(dir $*) \
-	CLOCK_ODB=$(subst %,$(patsubst %/,%,$(dir $*)),$(CLOCK_ODB)) \
-	CLOCK_SPEF=$(subst %,$(patsubst %/,%,$(dir $*)),$(CLOCK_SPEF)) \
+	CLOCK_ODB=$(subst %,$(CLOCK_FOLDER_$(patsubst %/,%,$(dir $*))),$(CLOCK_ODB)) \
+	CLOCK_SPEF=$(subst %,$(CLOCK_FOLDER_$(patsubst %/,%,$(dir $*))),$(CLOCK_SPEF)) \
 	CLOCK_SDC=constraints/$(dir $*)$(call mode_of,$(notdir $*)).sdc \
 	CLOCK_BLOCK_LIBS="$(call clock_libs_$(patsubst %/,%,$(dir $*)),$(call corner_of,$(notdir $*)))" \
 	CLOCK_SKEW="$(CLOCK_SKEW_$(patsubst %/,%,$(dir $*)))" CLOCK_WINDOW="$(CLOCK_WINDOW)" \

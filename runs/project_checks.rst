@@ -17,7 +17,8 @@ Bad-input runs
 
 The table lists the bad input of each check and the line that the check
 printed on it (runs of 26 December, with the commits of this record's
-change).
+changes; the last three rows come from ``make test-clock-budget``,
+``make test-power-cycle-reload`` and ``make test-eco-apply``).
 
 =====================  ==========================================  ===============================================
 Check                  Bad input                                   Line printed
@@ -37,6 +38,11 @@ Check                  Bad input                                   Line printed
                                                                    result``
 ``check-floorplan``    one pin moved to the wrong edge             ``FAIL pins/sides: ... beat_valid on bottom,
                                                                    expected left``
+clock budgets          partition budgets below its own figures     ``FAIL wme_edit func_on SS: clk register skew
+                       (skew 5 ps, window 5 ps, slew 15 ps)        11.7 ps, budget 5 ps``
+power-cycle reload     payload not reloaded after power-up         ``after power-up, edit check, sample 5 beat
+                                                                   67``
+``eco_apply``          a swap from BUFx2 to BUFx12                 ``hold10913 would change its footprint``
 =====================  ==========================================  ===============================================
 
 The ``clamp-check`` and ``power-cycle-sim`` rows were repeated on the
