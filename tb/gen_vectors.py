@@ -109,7 +109,7 @@ CTR_CIPHERTEXT = bytes.fromhex(
 # Offered rate (beats per 1,000 cycles) and clear bytes ahead of a cold
 # sample in the source contract, from the specification's section 4.5; the
 # lane model's own budget is used where it asks for more
-CONTRACT_RATE = {2: 640, 3: 1000, 4: 1000}
+CONTRACT_RATE = {2: 705, 3: 1000, 4: 1000}
 CONTRACT_LEAD = {2: 6, 3: 0, 4: 0}
 CONTRACT_LENGTH = {2: 128, 3: 0, 4: 0}
 
@@ -189,7 +189,6 @@ class Program:
         self.rate = contract.rate
         self.idle_run = 1000
         self.mismatch = 0
-        self.warnings = []
 
     @staticmethod
     def new_engine():
@@ -671,10 +670,13 @@ class Program:
                     and self.contract.fails(record["length"])):
                 inside = False
                 reason = f"back-to-back length {record['length']}"
+            # Inside the source contract the one outcome is a sample processed
+            # whole, and the lane model must agree
+            if modelled.missed and inside and not record["lenient"]:
+                raise ValueError(f"{self.name}: sample {record['sample']} ({alt['kind']}) misses beats "
+                                 f"{schedule.ranges(sorted(modelled.missed))} in the lane model inside the "
+                                 f"source contract")
             if modelled.missed:
-                if inside and not record["lenient"]:
-                    self.warnings.append(f"{self.name}: sample {record['sample']} ({alt['kind']}) misses "
-                                         f"beats {schedule.ranges(sorted(modelled.missed))} in the lane model")
                 inside = False
             if record["lenient"]:
                 inside = False
@@ -1008,6 +1010,48 @@ def short_run(program, context, length, count, lenient=False):
                 program.stage_map_word(context, (parity + number + 1) % 2, (0, 2 * length))
 
 
+# A burst sample and its warm successor: the burst's map is clear bytes
+# and then 64 + tail protected bytes (blocks 0 to 4), offered above the
+# contract rate, and the successor follows it back-to-back with a few
+# clear bytes ahead of its protected data. The burst's blocks are all
+# started while its last beats still come, block 0 of the successor's
+# content key takes the first slot that the burst frees, and block 0 of
+# its local key the next lane (specification, section 4.3, item 3). A
+# lane left idle there, or given to a block that the burst does not
+# have, makes a block of the successor late, and its beat would pass as
+# received.
+# (clear, tail, burst rate, successor's clear bytes, successor's rate)
+BURST_SUCCESSORS = [
+    (88, 1, 1000, 6, 800), (74, 23, 1000, 6, 800), (87, 21, 900, 2, 800),
+    (65, 19, 1000, 2, 640), (83, 19, 900, 2, 800), (59, 25, 1000, 4, 800),
+    (62, 27, 1000, 2, 800), (68, 26, 1000, 2, 800), (63, 24, 1000, 2, 800),
+]
+
+
+def burst_successors(program, first_context, length=40):
+    """Warm successors of bursts. The burst passes beats as it may; each
+    successor is inside the source contract wherever the lane model serves
+    all of it (specification, sections 4.3 to 4.5), and must then leave
+    whole, decrypted and re-encrypted."""
+    rate = program.rate
+    for number, (clear, tail, burst_rate, lead, successor_rate) in enumerate(BURST_SUCCESSORS):
+        context = first_context + number
+        protected = 64 + tail
+        clear += (clear + protected) % 2
+        program.arm(context, iv16=bool(number % 2))
+        parity = program.engine.contexts[context].parity
+        program.write_map(context, parity, [(clear, protected)])
+        program.write_map(context, 1 - parity, [(lead, 2 * length - lead)])
+        program.release(program.hold())
+        program.rate = burst_rate
+        program.sample(context, random_beats(program, (clear + protected) // 2), gap=24, lenient=True)
+        program.rate = successor_rate
+        program.sample(context, random_beats(program, length))
+        program.drain()
+        program.settled_status(context)
+    program.rate = rate
+
+
 def build_chain(contract):
     program = Program("chain", contract, 2, 400000)
     program.preamble(edits=False)
@@ -1110,6 +1154,11 @@ def build_chain(contract):
                              {"length": 80, "map": [(lead, 160 - lead)], "gap": 40}])
     program.drain()
     program.settled_status(42)
+    program.note(7)
+
+    # Block 0 of the local key for a warm successor while the burst before
+    # it still ends
+    burst_successors(program, 46)
 
     program.end()
     return program
@@ -2227,6 +2276,250 @@ def build_edits(contract):
 
 
 # ------------------------------------------------------------------------
+# Tests: two-lane schedule cases from the design review
+# ------------------------------------------------------------------------
+
+def lane_outcome(program, plan, armed, commits=()):
+    """The lane model's samples for the stream as generated. A plan entry
+    is a sample number and its map; a commit is a cycle, context and key
+    RAM, on the cycles of the samples' own segment."""
+    pool = schedule.LanePool(program.contract.lanes, armed=armed)
+    for sample, entries in plan:
+        record = program.samples[sample]
+        pool.add_sample(schedule.make_sample(record["context"], record["cycles"], entries))
+    for cycle, context, ram in commits:
+        pool.add_commit(cycle, context, ram)
+    return pool.run(extra_cycles=200)
+
+
+STUCK_LENGTH = 213
+STUCK_FIRST = 3
+STUCK_LAST = 8
+
+
+def stuck_stream(program, recovery):
+    """Context 0 back-to-back, a sample of context 1 between, and context 0
+    again. Each scenario of the group has context 0 processed again from
+    one sample of recovery onwards, so the run fails where it never is."""
+    length = STUCK_LENGTH
+    lead = CONTRACT_LEAD[program.contract.lanes]
+    first = (lead, 2 * length - lead)
+    whole = (0, 2 * length)
+    for context in (0, 1):
+        program.arm(context)
+    parity = program.engine.contexts[0].parity
+    program.write_map(0, parity, [first])
+    program.write_map(1, program.engine.contexts[1].parity, [first])
+    plan = []
+
+    # s0 and s1 of context 0, s2 of context 1
+    program.release(program.hold())
+    sample, mark = program.sample(0, random_beats(program, length), gap=24, must_process=True)
+    plan.append((sample, [first + (True,)]))
+    program.wait_mark(mark)
+    program.write_map(0, 1 - parity, [whole])
+    sample, mark = program.sample(0, random_beats(program, length), must_process=True)
+    plan.append((sample, [whole + (True,)]))
+    program.wait_mark(mark)
+    program.write_map(0, parity, [first])
+    sample, _ = program.sample(1, random_beats(program, length), gap=schedule.CONTEXT_GAP, must_process=True)
+    plan.append((sample, [first + (True,)]))
+
+    # s3 to s8 of context 0
+    program.begin_group(len(recovery))
+    for number in range(STUCK_FIRST, STUCK_LAST + 1):
+        for scenario, (_, engine) in enumerate(program.scenarios):
+            if recovery[scenario] == number:
+                engine.heads.add(0)
+            else:
+                engine.heads.discard(0)
+
+        # The start decision after an unprocessed sample is the scenario's,
+        # so the short gap before a back-to-back sample does not decide it.
+        if number > STUCK_FIRST:
+            program.idle_run = max(program.idle_run, schedule.CONTEXT_GAP)
+        gap = schedule.CONTEXT_GAP if number == STUCK_FIRST else 0
+        sample, mark = program.sample(0, random_beats(program, length), gap=gap)
+        plan.append((sample, [(first if number == STUCK_FIRST else whole) + (True,)]))
+        if number < STUCK_LAST:
+            program.wait_mark(mark)
+            program.write_map(0, (parity + number) % 2, [whole])
+    program.end_group(keep=0)
+    return plan
+
+
+def build_stuck_context(contract):
+    """A context whose head refresh is still owed when its next sample comes
+    must be processed again by a later sample of the same stream, and not
+    pass every beat as received to the end (specification, sections 3.2
+    and 4.3)."""
+    recovery = list(range(STUCK_FIRST, STUCK_LAST + 1))
+
+    # the lane model names the sample where context 0 is processed again,
+    # and every later one stays processed
+    probe = Program("stuck_context", contract, 8, 100000)
+    probe.preamble(edits=False)
+    plan = stuck_stream(probe, recovery)
+    modelled = lane_outcome(probe, plan, armed=(0, 1))
+    kinds = [sample.kind for sample in modelled]
+    if kinds[:STUCK_FIRST] != [schedule.COLD, schedule.WARM, schedule.COLD]:
+        raise ValueError(f"stuck_context: the lane model starts s0 to s2 as {kinds[:STUCK_FIRST]}")
+    processed = [number for number in recovery if kinds[number] != schedule.UNPROCESSED]
+    if processed:
+        if any(kinds[number] == schedule.UNPROCESSED for number in range(processed[0], STUCK_LAST + 1)):
+            raise ValueError(f"stuck_context: the lane model leaves context 0 unprocessed again: {kinds}")
+        recovery = processed[:1]
+
+    program = Program("stuck_context", contract, 8, 100000)
+    program.preamble(edits=False)
+    stuck_stream(program, recovery)
+    program.drain()
+    program.settled_status(1)
+    state = program.engine.contexts[1]
+    program.check_context(1, state.unprocessed_count << 4, 0xFF0)
+    program.settled_status(0)
+
+    # beats passed by unprocessed samples and by the lane model's misses
+    if len(recovery) == 1:
+        passed = sum(len(sample.cycles) if sample.kind == schedule.UNPROCESSED else len(sample.missed)
+                     for sample in modelled if sample.context == 0)
+        program.check_context(0, min(passed, 255) << 4, 0xFF0)
+    program.end()
+    return program
+
+
+# A sweep of commit times from the first beat of the stream, over the two
+# samples whose maps are written ahead
+REFRESH_OFFSETS = range(20, 520, 40)
+REFRESH_LENGTH = 256
+REFRESH_SAMPLES = 4
+
+
+def build_refresh_cycle1(contract):
+    """Both key RAMs of context 1 committed while context 0 streams
+    back-to-back at the contract rate. The refresh that the commits owe
+    takes no lane that the stream needs, so every beat of context 0 is
+    processed, and it completes once the stream stops (specification,
+    sections 3.4 and 4.3)."""
+    program = Program("refresh_cycle1", contract, 9, 200000)
+    program.preamble(edits=False)
+    stream, other = 0, 1
+    length = REFRESH_LENGTH
+    lead = CONTRACT_LEAD[contract.lanes]
+    maps = [[(lead, 2 * length - lead)]] + [[(0, 2 * length)]] * (REFRESH_SAMPLES - 1)
+    program.arm(stream)
+    program.arm(other)
+    for number, offset in enumerate(REFRESH_OFFSETS):
+        iv16 = program.engine.contexts[other].iv16
+        content = (program.random_key(), program.random_key())
+        if not iv16:
+            content = (content[0], content[1][:8] + bytes(8))
+        local = (program.random_key(), program.random_key())
+        program.poll_heads(stream)
+        parity = program.engine.contexts[stream].parity
+        program.write_map(stream, parity, maps[0])
+        program.write_map(stream, 1 - parity, maps[1])
+        program.stage(*content)
+        program.release(program.hold())
+
+        # stream of context 0, with both commits at the offset; the maps of
+        # later samples follow their predecessors' starts
+        samples = []
+        for index in range(REFRESH_SAMPLES):
+            if index >= 2:
+                program.wait_mark(samples[index - 1][1])
+                program.write_map(stream, (parity + index) % 2, maps[index])
+            sample, mark = program.sample(stream, random_beats(program, length), gap=24 if index == 0 else 0,
+                                          must_process=True)
+            samples.append((sample, mark))
+            if index == 1:
+                program.wait_mark(samples[0][1], offset)
+                program.commit(other, CONTENT, *content, iv16=iv16, stage=False)
+                program.commit(other, LOCAL, *local)
+        program.drain()
+
+        # The commits land on AHB timing, so the lane model must serve the
+        # stream whole for any landing near the offset.
+        plan = [(sample, [entry + (True,) for entry in maps[index]]) for index, (sample, _) in enumerate(samples)]
+        first = program.samples[samples[0][0]]["first"]
+        for landing in range(offset - 4, offset + 48, 6):
+            for local_after in (30, 70):
+                commits = [(first + landing, other, CONTENT), (first + landing + local_after, other, LOCAL)]
+                modelled = lane_outcome(program, plan, (stream, other), commits)
+                for sample in modelled:
+                    if sample.kind == schedule.UNPROCESSED or sample.missed:
+                        raise ValueError(f"refresh_cycle1: commits at {landing} and {landing + local_after} "
+                                         f"leave sample {sample.sequence} {sample.kind} with beats "
+                                         f"{schedule.ranges(sorted(sample.missed))} missed in the lane model")
+
+        # the refresh of context 1 completes, and a cold sample uses it
+        program.poll_heads(other)
+        program.write_map(other, program.engine.contexts[other].parity, [(lead + 4, 64 - lead - 4)])
+        program.release(program.hold())
+        program.sample(other, random_beats(program, 32), gap=24, must_process=True)
+        program.drain()
+        if number % 4 == 3:
+            program.settled_status(stream)
+            program.settled_status(other)
+    for context in (stream, other):
+        program.settled_status(context)
+        program.check_context(context, program.engine.contexts[context].unprocessed_count << 4, 0xFF0)
+    program.end()
+    return program
+
+
+# Contexts in turn with 16 idle cycles are served in full at 640 beats a
+# kcycle for 117 to 400 beats (specification, section 4.5); each context
+# gets both ends of that range.
+ALTERNATE_RATE = 640
+ALTERNATE_LENGTHS = (117, 400, 400, 117, 256, 213, 160, 331, 290, 256, 117, 400)
+
+
+def build_context_alternate(contract):
+    """Two contexts alternating, exactly 16 idle cycles at each change and
+    6 clear bytes ahead of each sample's protected data. Every sample is a
+    cold start, processed whole (specification, section 4.5)."""
+    program = Program("context_alternate", contract, 10, 200000)
+    program.preamble(edits=False)
+    contexts = (0, 1)
+    lead = CONTRACT_LEAD[contract.lanes]
+    maps = [(lead, 2 * length - lead) for length in ALTERNATE_LENGTHS]
+    for context in contexts:
+        program.arm(context)
+        program.write_map(context, program.engine.contexts[context].parity, [maps[context]])
+    program.release(program.hold())
+    program.rate = ALTERNATE_RATE
+    plan = []
+    for number, length in enumerate(ALTERNATE_LENGTHS):
+        context = contexts[number % 2]
+
+        # the refresh of the context's last write-back is done in the gap
+        for engine in program.engines():
+            engine.heads.add(context)
+        gap = 24 if number == 0 else schedule.CONTEXT_GAP
+        sample, mark = program.sample(context, random_beats(program, length), gap=gap, must_process=True)
+        plan.append((sample, [maps[number] + (True,)]))
+        if number + 2 < len(ALTERNATE_LENGTHS):
+            program.wait_mark(mark)
+            program.write_map(context, program.engine.contexts[context].parity, [maps[number + 2]])
+    program.rate = contract.rate
+    program.drain()
+
+    modelled = lane_outcome(program, plan, armed=contexts)
+    for sample in modelled:
+        if sample.kind != schedule.COLD or sample.missed:
+            raise ValueError(f"context_alternate: sample {sample.sequence} is {sample.kind} with beats "
+                             f"{schedule.ranges(sorted(sample.missed))} missed in the lane model at "
+                             f"{ALTERNATE_RATE} beats a kcycle")
+    for context in contexts:
+        program.settled_status(context)
+        state = program.engine.contexts[context]
+        program.check_context(context, state.unprocessed_count << 4, 0xFF0)
+    program.end()
+    return program
+
+
+# ------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------
 
@@ -2243,6 +2536,9 @@ BUILDERS = {
     "mbist": build_mbist,
     "ahb_errors": build_ahb_errors,
     "edits": build_edits,
+    "stuck_context": build_stuck_context,
+    "refresh_cycle1": build_refresh_cycle1,
+    "context_alternate": build_context_alternate,
 }
 
 
@@ -2258,8 +2554,6 @@ def main():
     for name in arguments.tests:
         program = BUILDERS[name](contract)
         path = program.save(arguments.output)
-        for warning in program.warnings:
-            print(f"warning: {warning}", file=sys.stderr)
         print(f"{path}: {len(program.samples)} samples, {len(program.host)} host steps")
 
 
