@@ -7,9 +7,11 @@ Babol-WME Design Review Record
 
 The architecture plan was reviewed before design work against the statement
 of work and the locked limits. A second review of the plan added findings R22
-to R25. Each finding below states the failing case, its severity, the fix now
-in the specification or the reason for none, and the testbench run or flow run
-that covers it. Runs are named as in ``design.json`` (``test=NAME``).
+to R25, and a review of the two-lane schedule added R26 to R32. Each finding
+below states the failing case, its severity, the fix now in the specification
+or the reason for none, and the testbench run or flow run that covers it.
+Runs are named as in ``design.json`` (``test=NAME``), and model tests as in
+``tests/test_model.py``.
 
 2. Findings
 ===========
@@ -190,3 +192,73 @@ The table lists every finding. Severity S is serious, M minor.
        tagged and a beat whose set was replaced gets no edit
        (Specification 5.1, 5.3).
      - ``test=power``, ``test=edits``
+   * - R26
+     - Contexts 0 and 1 armed; two 213-beat samples of context 0 at 705
+       beats per 1,000 cycles, 16 idle cycles, one of context 1, 16 idle
+       cycles, then context 0 back to back. Context 1's cold start aborts
+       the refresh of context 0's heads, so the first sample of context 0
+       passes unprocessed, and every later one too, since it is neither
+       warm nor after 16 idle cycles.
+     - S
+     - A cold start needs 16 cycles without a beat of a processed sample,
+       not 16 idle cycles, and the refresh of the latest context is held
+       only after a processed sample. The next sample of context 0 starts
+       cold and the one after warm (Specification 3.2, 4.3).
+     - ``test=tb_stuck_context``; model tests
+       ``test_stuck_context_recovers_cold``,
+       ``test_cold_start_counts_only_processed_beats``,
+       ``test_short_map_beats_hold_off_a_cold_start``,
+       ``test_refresh_after_unprocessed_sample_is_not_held``
+   * - R27
+     - Two contexts take turns, one sample each, with 16 idle cycles at
+       each change at 705: the returning context's heads are still owed,
+       though the contract table said such changes are served in full.
+     - S
+     - The contract now asks for both heads valid at a context change;
+       contexts in turn need 39 idle cycles at 705 (Specification 4.5).
+     - ``test=tb_context_alternate``; model test
+       ``test_alternating_contexts_need_a_longer_gap``
+   * - R28
+     - A commit to another context during a same-context run at 705: its
+       head refresh waits for a lane that the stream leaves free, with no
+       bound stated.
+     - M
+     - No bound by design; the specification states the wait and the
+       waits measured by the model, and a sample that comes first passes
+       unprocessed and the next starts cold (Specification 4.3, 4.5).
+     - ``test=tb_refresh_cycle1``; ``runs/lane_schedule.rst``; model
+       test ``test_no_refresh_starts_in_cycles_1_to_3``
+   * - R29
+     - Bursts of 141 beats and 59 idle cycles keep the mean at 705 but
+       miss 1,370 beats; the contract gave a rate and no spacing.
+     - M
+     - The contract bounds the beats in any window of W cycles to
+       floor(0.705 W) + 1 (Specification 4.5).
+     - Model tests ``test_bursts_miss_beats``,
+       ``test_spacing_rule_is_served``; ``runs/lane_schedule.rst``
+   * - R30
+     - A commit to context 1 in cycle 20 of a 256-beat run of context 0
+       at 705: a refresh that starts in cycle 1 of a warm sample is not
+       aborted, and local block 1 slips from cycle 380 to 391. The lane
+       pool held the refresh read off in cycle 1 only.
+     - M
+     - A read in cycle 0 already loses the key RAM port to the sample's
+       own read. The read is now held off in cycle 2 as well, so no
+       refresh starts in cycles 1 to 3 of any sample start
+       (Specification 4.3).
+     - ``test=tb_refresh_cycle1``; model test
+       ``test_no_refresh_starts_in_cycles_1_to_3``
+   * - R31
+     - A map that runs past TLAST costs later well-formed samples of the
+       context beats.
+     - M
+     - Outside the source contract; such a sample's own outcome stays as
+       section 3.3 gives it (Specification 4.5).
+     - None, since it is outside the contract
+   * - R32
+     - Rate figures of 711 and 719 and the earlier contract of 640
+       disagree across the specification and the run records.
+     - M
+     - 719 is the model's sustained rate on 256-beat samples, 705 the
+       contract and the workload's rate (Specification 4.5, 9.1, 11.2).
+     - ``test=workload``; ``runs/lane_schedule.rst``

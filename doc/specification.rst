@@ -183,15 +183,23 @@ Kind    Condition
 ======  ==========================================================================================
 Warm    The previous sample was of context c and processed, host_write[content] and
         host_write[local] of c are clear, and map_ready[p] of c is set.
-Cold    Not warm, at least 16 idle cycles precede the first beat, map_ready[p], head_valid[content]
-        and head_valid[local] of c are all set.
+Cold    Not warm, at least 16 cycles without a beat of a processed sample precede the first beat,
+        and map_ready[p], head_valid[content] and head_valid[local] of c are all set.
 Other   Not processed: every beat passes as received and is counted.
 ======  ==========================================================================================
+
+A cold start frees every keystream slot (section 4.4), so it waits until no
+beat of a processed sample can still need one. Beats that pass unprocessed
+use no slot and are counted as idle here. A context whose sample was not
+processed, for example because a head refresh was still owed when it
+started, therefore starts cold again with its next sample once both heads
+are valid, even back to back, and warm from the sample after that.
 
 A sample that starts fewer than 8 cycles after the previous sample start is
 never processed, because its map and key reads would collide with those of
 the previous sample. A sample whose map totals fewer than 16 bytes is not
-processed either. Which longer sample lengths are served at full rate is
+processed either. Its map total is known only after cycle 1, so its beats
+still count as processed for the 16 cycles before a cold start. Which longer sample lengths are served at full rate is
 given by the source contract (section 4.5).
 
 Every sample start, processed or not, increments sample_count of its context
@@ -233,7 +241,7 @@ sample of that context that starts after the commit lands in the RAM. A sample
 already in flight finishes with the values that it read, and its write-back to
 the same RAM is cancelled, so the commit is never overwritten. The next sample
 then starts cold: it is processed only once the refresh has written the new
-head and the 16-cycle gap before it holds. A commit to one key RAM never
+head and 16 cycles without a processed beat precede it (section 3.2). A commit to one key RAM never
 cancels the other RAM's write-back.
 
 After ``rst_n`` every context is disarmed. Software arms a context by
@@ -298,14 +306,19 @@ The lane pool serves requests in this order of priority:
    warm. Blocks 1 onwards of a warm sample are requested from cycle 3 of its
    first beat, once its map total is known, so that no block is started for
    a short successor that does not need it.
-4. Head refreshes, one at a time, lowest context first. A refresh of the
-   context of the latest sample starts only after two cycles in a row
-   without an input beat, because a warm successor does not need it. Below
-   full rate a single idle cycle comes every few beats, and a refresh
-   started in one would hold a stream lane for 11 cycles. No refresh starts
-   in cycles 1 to 3 of a sample start, and a warm start aborts a refresh in
-   flight, as a cold start does, so that blocks 1 of both keys find free
-   lanes. An aborted refresh is issued again later.
+4. Head refreshes, one at a time, lowest context first, each on a lane
+   that no request above needs. A refresh of the context of the latest
+   sample, if that sample is processed, starts only after two cycles in a
+   row without an input beat, because a warm successor does not need it.
+   Below full rate a single idle cycle comes every few beats, and a refresh
+   started in one would hold a stream lane for 11 cycles. After a sample
+   that is not processed the refresh of its context is not held, since the
+   context's next sample can only start cold. No refresh starts in cycles 1
+   to 3 of a sample start, processed or not, and a warm start aborts a
+   refresh in flight, as a cold start does, so that blocks 1 of both keys
+   find free lanes. An aborted refresh is issued again later. A refresh of
+   any other context waits for a lane that the stream leaves free, which
+   has no bound by design (section 4.5 gives the waits measured).
 
 4.4 Keystream buffers
 ---------------------
@@ -313,7 +326,8 @@ The lane pool serves requests in this order of priority:
 Each key has a buffer of four block slots. A slot is allocated when its block
 is issued and is tagged with the sample sequence number and block number. A
 slot is freed once the selecting stage has passed its block or its sample, and
-all slots are freed at a cold start. For each byte of a beat the selecting
+all slots are freed at a cold start, which comes only once no beat of a
+processed sample can still need one (section 3.2). For each byte of a beat the selecting
 stage takes byte k mod 16 of the slot tagged with the beat's sample and block
 k div 16. Bytes 0 to 7 of block 0 come from the head register file when block
 0 is not yet in a slot. A beat with a protected byte whose block is in no slot
@@ -329,16 +343,41 @@ comes late, and the sample needs clear bytes ahead of its protected data. The
 figures below come from the reference model's cycle-level lane schedule
 (``model/schedule.py``) with the rules of sections 4.2 to 4.4.
 
-The design is built with LANES = 2 (section 9.1). Its source contract is at
-most 705 protected beats per 1,000 cycles, same-context back-to-back samples
-of at least 213 beats, or of at least 96 beats in whole blocks (a multiple
-of 8 beats), and at least 6 clear bytes ahead of the protected data of a
-sample after a context change. The table below gives the patterns that are
-served in full at LANES = 2. Outside them a beat may pass as received
-(section 2.4). The testbench's workload run offers 256-beat samples at 705
-beats per 1,000 cycles and measures 705, with every beat processed and a
-latency of 12 cycles (``signoff run signoff/babol_wme.toml --only
-lock,design,bench``).
+The design is built with LANES = 2 (section 9.1). The reference model
+sustains 719 protected beats per 1,000 cycles on 256-beat samples of one
+context, and the source contract is set a little under that. Within the
+contract the source keeps these rules:
+
+* At most 705 protected beats per 1,000 cycles, evenly spread: any W
+  consecutive cycles hold at most floor(0.705 W) + 1 beats, as they do when
+  beat n of a run arrives floor(1,000 n / 705) cycles after the first. Bursts
+  at one beat a cycle break the rule even at a lower mean rate.
+* Same-context samples back to back of at least 213 beats, or of at least 96
+  beats in whole blocks (a multiple of 8 beats).
+* At least 6 clear bytes ahead of the protected data of every cold sample,
+  which is the first after a context change or after a sample that was not
+  processed.
+* At a context change, at least 16 idle cycles, and both heads of the new
+  context valid when its first beat arrives. Every processed sample leaves
+  its context's heads owed (section 3.2), and their refresh needs a lane that
+  the next context's stream leaves free. Contexts that take turns, one
+  sample each, therefore need 39 idle cycles at each change at 705.
+* Every map ends at or before its sample's TLAST. A map that runs past TLAST
+  is outside the contract, and in the model later samples of the same
+  context then miss beats.
+
+A head refresh of another context, after a commit, waits for a lane that the
+stream leaves free (section 4.3). In the model's back-to-back runs the
+longest wait was 620 cycles at 705 and 156 cycles at 640 beats per 1,000
+cycles. A sample of that context that starts before its heads are valid
+passes as received, and the context's next sample starts cold (section 3.2).
+
+The table below gives the patterns that are served in full at LANES = 2,
+with the rules above for whatever it does not state. Outside them a beat may
+pass as received (section 2.4). The testbench's workload run offers 256-beat
+samples at 705 beats per 1,000 cycles and measures 705, with every beat
+processed and a latency of 12 cycles (``signoff run signoff/babol_wme.toml
+--only lock,design,bench``).
 
 ===================================  ===================================  ============  ============
 Pattern                              Sample length (beats)                Offered rate  Served
@@ -349,9 +388,18 @@ Same context, back to back           96 to 212, a multiple of 8           705   
 Same context, back to back           other lengths below 213              705           no
 Same context, back to back           52 and more                          640           yes
 Context change, 16 idle cycles       any, with at least 6 clear bytes     705           yes
-                                     ahead of the protected data
+                                     ahead, the new context's heads
+                                     valid
+Contexts in turn, 16 idle cycles     8 to 400                             705           no, most
+                                                                                        lengths
+Contexts in turn, 16 idle cycles     117 to 400, 6 clear bytes ahead      640           yes
+Contexts in turn, 39 idle cycles     8 to 400, 6 clear bytes ahead        705           yes
+Bursts of 7 beats at one a cycle     96                                   705           no
+Bursts of 17 beats at one a cycle    256                                  705           no
 Cold, fully protected                any                                  705           no, some of
                                                                                         beats 8 to 88
+Map past TLAST                       any                                  any           no, also later
+                                                                                        samples
 ===================================  ===================================  ============  ============
 
 .. include:: ../runs/lane_schedule.rst
@@ -601,9 +649,9 @@ set while a refresh of the latest sample's context could start after a
 single idle cycle. Below full rate such a cycle comes every two or three
 beats, so a refresh owed after every counter write-back took a stream lane
 for 11 cycles in each sample. With the refresh held until two idle cycles in
-a row, and aborted by a warm start (section 4.3), two lanes serve 705
-protected beats per 1,000 cycles, and the source contract at LANES = 2 is
-the one of section 4.5.
+a row, and aborted by a warm start (section 4.3), the reference model
+sustains 719 protected beats per 1,000 cycles on 256-beat samples at two
+lanes, and the source contract at LANES = 2 is set at 705 (section 4.5).
 
 10. Floorplan
 =============
@@ -670,9 +718,9 @@ The limit at the measured peak workload is 3% / 1.25 = 2.4%.
 The peak workload is the testbench's workload run (``+test=workload``). After
 its tables are loaded, it sends 18 samples of 256 beats of one context back to
 back at the source contract's rate (section 4.5). Every beat is protected but
-the first sample's clear lead. Both lanes are busy at the lanes' sustained
-rate of 711 protected beats per 1,000 cycles (section 4.5), and the workload
-goal holds the run to at least 700. The first whole sign-off runs were made at
+the first sample's clear lead. Both lanes are busy at the contract's 705
+protected beats per 1,000 cycles, just under the 719 that the reference model
+sustains (section 4.5), and the workload goal holds the run to at least 700. The first whole sign-off runs were made at
 640, at which each lane waits about one cycle in ten. A slice's data is one
 protected range of the map (section 3.3), so a sample has at most four slices
 and its four edit records can edit each of them. The workload's samples are

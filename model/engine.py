@@ -125,6 +125,10 @@ class Engine:
     # Samples
     # --------------------------------------------------------------------
 
+    # processed=False stands for a start that the timing refuses: fewer
+    # than 8 cycles after the previous start, or, when the sample is not
+    # warm, fewer than 16 cycles after the last beat of a processed sample
+    # (beats that passed unprocessed do not count).
     def decide(self, context, processed):
         state = self.contexts[context]
         parity = state.parity

@@ -50,6 +50,7 @@ class Sample:
     speculative: list = field(default_factory=lambda: [0, 0])
     missed: set = field(default_factory=set)
     cancelled: bool = False
+    taken: bool = False
 
     @property
     def first_cycle(self):
@@ -111,7 +112,9 @@ class LanePool:
         self.active = []
         self.latest = None
         self.latest_context = None
+        self.latest_processed = False
         self.beat_cycles = set()
+        self.start_cycles = []
         self.trace = None
 
     # Every sample must be added before run() is called.
@@ -141,19 +144,35 @@ class LanePool:
         sample.head_usable = tuple(self.head_usable(context, key, sample.first_cycle)
                                    for key in (CONTENT, LOCAL))
 
-        if sample.map_total < cenc.MINIMUM_MAP_BYTES:
-            return UNPROCESSED
         if previous is not None and sample.first_cycle - previous.first_cycle < START_SPACING:
             return UNPROCESSED
         host_write = self.host_write[context, CONTENT] or self.host_write[context, LOCAL]
         if (previous is not None and previous.context == context
                 and previous.kind != UNPROCESSED and not host_write):
-            return WARM
+            kind = WARM
+        elif self.processed_gap(sample) >= CONTEXT_GAP and all(sample.head_usable):
+            kind = COLD
+        else:
+            return UNPROCESSED
 
-        idle = CONTEXT_GAP if previous is None else sample.first_cycle - previous.last_cycle - 1
-        if idle >= CONTEXT_GAP and all(sample.head_usable):
-            return COLD
-        return UNPROCESSED
+        # The map total is known only after cycle 1, so the beats of a short
+        # sample are taken as processed in the cold-start gap all the same.
+        if sample.map_total < cenc.MINIMUM_MAP_BYTES:
+            sample.taken = True
+            return UNPROCESSED
+        return kind
+
+    # Cycles without a beat of a processed sample before the first beat. A
+    # cold start frees every slot, so no processed beat may still need one,
+    # while the beats of an unprocessed sample need none.
+    def processed_gap(self, sample):
+        last = None
+        for earlier in self.samples[:sample.sequence]:
+            if earlier.kind != UNPROCESSED or earlier.taken:
+                last = earlier.last_cycle
+        if last is None:
+            return CONTEXT_GAP
+        return sample.first_cycle - last - 1
 
     # The head RAM is read in cycle 0, and a write in that cycle is not seen.
     def head_usable(self, context, key, cycle):
@@ -166,6 +185,7 @@ class LanePool:
             self.host_write[sample.context, key] = False
         self.started.add(sample.sequence)
         self.latest_context = sample.context
+        self.latest_processed = sample.kind != UNPROCESSED
         if sample.kind != UNPROCESSED:
             self.active.append(sample)
             self.latest = sample
@@ -282,14 +302,16 @@ class LanePool:
     # A refresh of the latest sample's context starts only after two cycles
     # in a row without a beat on the port, so that it takes no lane while a
     # stream below full rate still runs. No refresh starts in cycles 1 to 3
-    # of a sample start, while the key RAM is read and the blocks planned.
+    # of a sample start, processed or not, while the key RAM is read and
+    # the blocks planned. A start closer than 8 cycles to the one before is
+    # not taken as a start there.
     def refresh_request(self, cycle):
         if any(job is not None and job.purpose == "refresh" for job in self.lanes):
             return None
-        if any(0 < cycle - sample.first_cycle <= MAP_KNOWN_CYCLE for sample in self.active):
+        if any(0 < cycle - first <= MAP_KNOWN_CYCLE for first in self.start_cycles):
             return None
         recent = {cycle - number for number in range(1, HOLD_IDLE_CYCLES + 1)}
-        held = self.latest_context if recent & self.beat_cycles else None
+        held = self.latest_context if recent & self.beat_cycles and self.latest_processed else None
         owed = sorted(tag for tag, pending in self.refresh_pending.items()
                       if pending and tag[0] != held)
         if not owed:
@@ -353,6 +375,9 @@ class LanePool:
         starts = {sample.first_cycle + 1: sample for sample in self.samples}
         write_backs = {}
         selects = {}
+        self.start_cycles = [sample.first_cycle for sample in self.samples
+                             if sample.sequence == 0
+                             or sample.first_cycle - self.samples[sample.sequence - 1].first_cycle >= START_SPACING]
         for sample in self.samples:
             self.beat_cycles.update(sample.cycles)
             for number, arrival in enumerate(sample.cycles):
@@ -457,6 +482,88 @@ def back_to_back(lanes, length_beats, rate=FULL_RATE, lead_clear=0,
     return samples[1:], pool.trace
 
 
+# Two contexts in turn, one sample each, with an idle gap at every change
+def alternating(lanes, length_beats, rate, lead_clear, gap, count=8):
+    pool = LanePool(lanes, armed=(0, 1))
+    start = CONTEXT_GAP
+    for number in range(count):
+        cycles = arrival_cycles(length_beats, rate, start)
+        pool.add_sample(make_sample(number % 2, cycles, protected_map(length_beats, lead_clear)))
+        start = cycles[-1] + 1 + gap
+    return pool.run(extra_cycles=100)
+
+
+def alternating_failures(lanes, rate, lead_clear, gap, lengths):
+    failing = []
+    for length in lengths:
+        samples = alternating(lanes, length, rate, lead_clear, gap)
+        if any(sample.kind == UNPROCESSED or sample.missed for sample in samples):
+            failing.append(length)
+    return failing
+
+
+def context_change_gap(lanes, rate, lead_clear, lengths, highest=80):
+    for gap in range(CONTEXT_GAP, highest + 1):
+        if not alternating_failures(lanes, rate, lead_clear, gap, lengths):
+            return gap
+    return None
+
+
+# Bursts of beats at full rate, each followed by the idle cycles that keep
+# the offered rate at or below the given one, in every phase of the burst
+def burst_pattern(burst, rate, count, phase=0, start=CONTEXT_GAP):
+    idle = -(-burst * FULL_RATE // rate) - burst
+    cycles = []
+    cycle = start
+    while len(cycles) < count + phase:
+        cycles += range(cycle, cycle + burst)
+        cycle += burst + idle
+    return cycles[phase:count + phase]
+
+
+def burst_misses(lanes, length_beats, burst, rate, lead_clear, count=8):
+    missed = 0
+    for phase in range(burst):
+        cycles = burst_pattern(burst, rate, length_beats * count, phase)
+        pool = LanePool(lanes)
+        for number in range(count):
+            clear_bytes = lead_clear if number == 0 else 0
+            pool.add_sample(make_sample(0, cycles[number * length_beats:(number + 1) * length_beats],
+                                        protected_map(length_beats, clear_bytes)))
+        samples = pool.run()
+        missed += sum(len(sample.missed) + (len(sample.cycles) if sample.kind != WARM else 0)
+                      for sample in samples[1:])
+    return missed
+
+
+def least_failing_burst(lanes, length_beats, rate, lead_clear, highest=40):
+    for burst in range(2, highest + 1):
+        if burst_misses(lanes, length_beats, burst, rate, lead_clear):
+            return burst
+    return None
+
+
+# Cycles from a commit to another context until its first head refresh
+# starts, during a same-context back-to-back run
+def refresh_wait(lanes, length_beats, rate, lead_clear, commits=range(300, 2300, 11)):
+    longest = 0
+    count = max(6, -(-4000 * rate // (FULL_RATE * length_beats))) + 1
+    for commit in commits:
+        pool = LanePool(lanes)
+        pool.trace = []
+        for number in range(count):
+            cycles = arrival_cycles(length_beats, rate, CONTEXT_GAP, number * length_beats)
+            clear_bytes = lead_clear if number == 0 else 0
+            pool.add_sample(make_sample(0, cycles, protected_map(length_beats, clear_bytes)))
+        pool.add_commit(commit, 1, CONTENT)
+        pool.run()
+        starts = [int(line.split()[0]) for line in pool.trace if "starts R c1 " in line]
+        if not starts:
+            return None
+        longest = max(longest, starts[0] - commit)
+    return longest
+
+
 def sample_failures(samples):
     return [sample for sample in samples if sample.missed or sample.kind != WARM]
 
@@ -521,6 +628,9 @@ REVIEW_LENGTHS = (24, 25, 28, 29, 34, 35)
 # Offered rates of the source contract at each lane count
 CONTRACT_RATES = {2: (705, 640)}
 
+# Clear bytes ahead of every cold sample in the source contract
+CONTRACT_LEAD = {2: 6}
+
 COMMAND = "python3 -m model.schedule --output runs/lane_schedule.rst"
 
 
@@ -549,6 +659,32 @@ def rate_rows(lanes, rate, lengths, sustainable, budget_length=400):
     ]
 
 
+CONTRACT_LENGTHS = (96, 256)
+WAIT_LENGTHS = (96, 128, 213, 256, 400)
+
+
+def contract_rows(lanes, rate, lengths):
+    at = f"{rate:,} beats per 1,000 cycles"
+    budget = CONTRACT_LEAD[lanes]
+    rows = []
+    failing = alternating_failures(lanes, rate, budget, CONTEXT_GAP, lengths)
+    rows.append((f"Failing alternating lengths, {CONTEXT_GAP} idle cycles, {at}", ranges(failing)))
+    gap = context_change_gap(lanes, rate, budget, lengths)
+    rows.append((f"Least idle gap for alternating contexts, {at}",
+                 "none up to 80 cycles" if gap is None else f"{gap} cycles"))
+    for length in CONTRACT_LENGTHS:
+        burst = least_failing_burst(lanes, length, rate, budget)
+        rows.append((f"Least failing burst, {length}-beat samples, {at}",
+                     "none up to 40 beats" if burst is None else f"{burst} beats"))
+    waits = [refresh_wait(lanes, length, rate, budget) for length in WAIT_LENGTHS]
+    if None in waits:
+        wait_text = "not started in the run"
+    else:
+        wait_text = f"{max(waits)} cycles"
+    rows.append((f"Longest wait of another context's refresh, {at}", wait_text))
+    return rows
+
+
 def lane_rows(lanes, lengths):
     rate, samples = sustained_rate(lanes)
     if rate is None:
@@ -563,6 +699,7 @@ def lane_rows(lanes, lengths):
         rows += rate_rows(lanes, rate, lengths, True)
     for contract_rate in CONTRACT_RATES.get(lanes, ()):
         rows += rate_rows(lanes, contract_rate, lengths, True)
+        rows += contract_rows(lanes, contract_rate, lengths)
     return rows
 
 
@@ -591,7 +728,20 @@ def write_report(path, lane_counts, lengths):
         "were run, and a length fails when a beat of a warm sample misses its "
         "block. The sustained rate is measured at the highest offered rate, in "
         "steps of one beat per 1,000 cycles, at which no beat is missed. Beats "
-        "are offered evenly spread and are numbered from 0."
+        "are offered evenly spread and are numbered from 0. In an alternating "
+        "run contexts 0 and 1 take turns, one sample each for eight samples, "
+        "every sample carrying the contract's 6 clear bytes ahead and each "
+        "context change the stated idle gap, and a length fails when a sample "
+        "is not processed or misses a beat. A burst run offers the back-to-back "
+        "run, with the same 6 clear bytes ahead of its first sample, in bursts "
+        "at one beat a cycle, each followed by the idle cycles that hold the "
+        "rate at or below the offered rate, starting in every phase of the burst, and "
+        "the least failing burst is the shortest one at which a beat is missed. "
+        "The wait of another context's refresh is the longest time from a "
+        "commit to context 1 until its refresh starts, during back-to-back runs "
+        f"of {', '.join(str(length) for length in WAIT_LENGTHS[:-1])} and {WAIT_LENGTHS[-1]}-beat "
+        "samples of context 0 with that lead, with commits every 11 cycles from "
+        "cycle 300 to 2,299."
     )
     lines = [
         ".. " + "-" * 72,

@@ -130,7 +130,6 @@ module wme_ingress (
   // ----------------------------------------------------------------------
   logic        in_sync_q;
   logic        expect_first_q;
-  logic [4:0]  idle_count_q;
   logic [3:0]  start_gap_q;
   logic [25:0] next_position_q;
   logic [15:0] dropped_count_q;
@@ -203,17 +202,11 @@ module wme_ingress (
     end
   end
 
-  // idle cycles before a beat and cycles since the last sample start
+  // cycles since the last sample start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_count_q <= 5'd0;
-      start_gap_q  <= 4'd8;
+      start_gap_q <= 4'd8;
     end else begin
-      if (s_axis_tvalid) begin
-        idle_count_q <= 5'd0;
-      end else if (!idle_count_q[4]) begin
-        idle_count_q <= idle_count_q + 5'd1;
-      end
       if (port_first) begin
         start_gap_q <= 4'd1;
       end else if (!start_gap_q[3]) begin
@@ -250,7 +243,6 @@ module wme_ingress (
   // ----------------------------------------------------------------------
   logic        stage1_first;
   logic        stage1_candidate;
-  logic        stage1_idle;
   logic        stage1_same_context;
   logic [25:0] stage1_position;
   logic [5:0]  decision_context_q;
@@ -272,7 +264,6 @@ module wme_ingress (
     stage1_data         <= s_axis_tdata;
     stage1_context      <= s_axis_tuser;
     stage1_last         <= s_axis_tlast;
-    stage1_idle         <= idle_count_q[4];
     stage1_same_context <= s_axis_tuser == previous_context_q;
     stage1_position     <= port_first ? 26'd0 : next_position_q;
   end
@@ -344,11 +335,29 @@ module wme_ingress (
 
   logic       latest_warm_ready_q;
   logic       decision_parity;
+  logic [4:0] processed_gap_q;
+  logic       stage1_idle;
 
   assign stage1_parity = parity_vector[stage1_context];
   assign decision_parity = parity_vector[decision_context_q];
   assign stage1_warm_ready = latest_warm_ready_q;
   assign stage1_cold_ready = |(decision_select_q & cold_ready_vector);
+
+  // A cold start frees every keystream slot, so it waits until 16 cycles
+  // have passed without a beat of a processed sample. Beats that pass
+  // unprocessed use no slot and do not count, so that a context whose
+  // sample was not processed can start cold again without an idle gap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      processed_gap_q <= 5'd0;
+    end else if (stage1_valid && stage1_processed) begin
+      processed_gap_q <= 5'd0;
+    end else if (!processed_gap_q[4]) begin
+      processed_gap_q <= processed_gap_q + 5'd1;
+    end
+  end
+
+  assign stage1_idle = processed_gap_q[4];
 
   assign decide_warm = stage1_candidate && previous_processed_q && stage1_same_context && stage1_warm_ready;
   assign decide_cold = stage1_candidate && !decide_warm && stage1_idle && stage1_cold_ready;
@@ -1328,11 +1337,12 @@ module wme_ingress (
   logic [7:0]      group_any_q;
   logic [7:0][3:0] group_index_q;
 
-  // The latest sample's context waits while beats arrive.
+  // The latest sample's context waits while beats arrive, if that sample
+  // is processed.
   always_comb begin
     for (int number = 0; number < 64; number++) begin
       logic held;
-      held = beat_seen_q && previous_context_q == number[5:0];
+      held = beat_seen_q && previous_processed_q && previous_context_q == number[5:0];
       refresh_vector[2 * number]     = refresh_pending_q[0][number] && !held;
       refresh_vector[2 * number + 1] = refresh_pending_q[1][number] && !held;
     end

@@ -652,9 +652,21 @@ module wme_lane_pool #(
   // ----------------------------------------------------------------------
   // A refresh is read from the key RAM when no other job is planned and a
   // lane is free next cycle, and starts on that lane the cycle after.
+  // No refresh starts in cycles 1 to 3 of a sample start: the read is held
+  // off in cycles 1 and 2, and a read in cycle 0 loses the RAM port to the
+  // sample's own read.
+  logic start_candidate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_candidate_q <= 1'b0;
+    end else begin
+      start_candidate_q <= start_candidate;
+    end
+  end
 
   assign refresh_read = refresh_request && !refresh_busy_q && !refresh_read_q && !higher_work
-                      && |lane_free_next && !planner_off && !start_candidate;
+                      && |lane_free_next && !planner_off && !start_candidate && !start_candidate_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -675,11 +687,14 @@ module wme_lane_pool #(
   assign refresh_lane = unplanned_ready & ~(unplanned_ready - 1'b1);
 
   // A refresh of the latest sample's context starts only after two cycles
-  // in a row without an input beat. Below full rate single idle cycles
-  // come every few beats, and a refresh in one of them would take a lane
-  // from the stream for 11 cycles.
+  // in a row without an input beat, if that sample is processed. Below full
+  // rate single idle cycles come every few beats, and a refresh in one of
+  // them would take a lane from the stream for 11 cycles. After a sample
+  // that is not processed the refresh goes at once, since the context's
+  // next sample can only start cold and needs the new heads.
   logic beat_before_q;
   logic beat_recent;
+  logic latest_processed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -689,9 +704,19 @@ module wme_lane_pool #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latest_processed_q <= 1'b0;
+    end else if (start_any) begin
+      latest_processed_q <= decide_warm || cold_start;
+    end else if (stage6_start && !stage6_processed) begin
+      latest_processed_q <= 1'b0;
+    end
+  end
+
   assign beat_recent = stage1_valid || beat_before_q;
   assign refresh_started = refresh_read_q && |unplanned_ready && !cold_fill_q
-                         && !(beat_recent && refresh_read_context_q == latest_context);
+                         && !(beat_recent && latest_processed_q && refresh_read_context_q == latest_context);
   assign refresh_aborted = refresh_busy_q && |(refresh_lane_q & lane_abort);
 
   always_comb begin

@@ -3,6 +3,7 @@
 # Tests of the Babol-WME reference model
 # ------------------------------------------------------------------------
 
+import random
 import sys
 from pathlib import Path
 
@@ -696,3 +697,143 @@ def test_warm_start_aborts_refresh():
     assert f"{second[0] + 1:6d}  abort R c9 C" in pool.trace
     assert not sample.missed
     assert pool.head_valid_from[9, schedule.CONTENT] is not None
+
+
+def stream_run(pool, groups, length, rate=705, gap=16):
+    start = 16
+    beat = 0
+    previous = None
+    for context, count in groups:
+        for number in range(count):
+            if previous is not None and context != previous:
+                start = pool.samples[-1].last_cycle + 1 + gap
+                beat = 0
+            cycles = schedule.arrival_cycles(length, rate, start, beat)
+            beat += length
+            lead = 6 if number == 0 else 0
+            pool.add_sample(schedule.make_sample(context, cycles, schedule.protected_map(length, lead)))
+            previous = context
+    return pool.run(extra_cycles=200)
+
+
+def test_stuck_context_recovers_cold():
+    # Context 0's heads are still owed when it returns after context 1, so
+    # s3 passes unprocessed. s4 follows back to back and starts cold, since
+    # no processed beat came in the 16 cycles before it; from s5 on the
+    # context is warm again.
+    pool = schedule.LanePool(2, armed=(0, 1))
+    samples = stream_run(pool, [(0, 2), (1, 1), (0, 6)], 213)
+    kinds = [sample.kind for sample in samples]
+    assert kinds[:4] == [schedule.COLD, schedule.WARM, schedule.COLD, schedule.UNPROCESSED]
+    assert kinds[4] == schedule.COLD
+    assert kinds[5:] == [schedule.WARM] * 4
+    assert not any(sample.missed for sample in samples[5:])
+
+
+def test_cold_start_counts_only_processed_beats():
+    # s1 follows a processed sample after 7 idle cycles and is not
+    # processed. s2 starts back to back after it: 15 cycles without a
+    # processed beat are too few, 16 are enough.
+    for length, expected in ((8, schedule.UNPROCESSED), (9, schedule.COLD)):
+        pool = schedule.LanePool(2, armed=(0, 1))
+        first = schedule.make_sample(1, range(16, 48), [(6, 58, True)])
+        second = schedule.make_sample(0, range(55, 55 + length), [(0, 2 * length, True)])
+        third = schedule.make_sample(0, range(55 + length, 87 + length), [(6, 58, True)])
+        for sample in (first, second, third):
+            pool.add_sample(sample)
+        pool.run(extra_cycles=40)
+        assert first.kind == schedule.COLD
+        assert second.kind == schedule.UNPROCESSED
+        assert pool.processed_gap(third) == length + 7
+        assert third.kind == expected
+
+
+def test_no_refresh_starts_in_cycles_1_to_3():
+    # Commits to context 1 during context 0's stream at 705; no refresh
+    # starts in cycles 1 to 3 of a sample, and no warm beat is missed.
+    for commit in range(20, 420, 7):
+        pool = schedule.LanePool(2, armed=(0,))
+        pool.trace = []
+        for number in range(4):
+            cycles = schedule.arrival_cycles(256, 705, 16, number * 256)
+            pool.add_sample(schedule.make_sample(0, cycles, schedule.protected_map(256, 6 if number == 0 else 0)))
+        pool.add_commit(commit, 1, schedule.CONTENT)
+        pool.add_commit(commit, 1, schedule.LOCAL)
+        samples = pool.run(extra_cycles=100)
+        starts = [cycle for cycle, label in lane_starts(pool.trace) if label.startswith("R ")]
+        for sample in samples:
+            assert not [cycle for cycle in starts if 0 < cycle - sample.first_cycle <= 3]
+        assert not any(sample.missed for sample in samples[1:])
+
+
+def test_refresh_after_unprocessed_sample_is_not_held():
+    # The latest sample of context 0 is not processed, so the refresh of
+    # its heads starts while its beats still arrive.
+    pool = schedule.LanePool(2, armed=(1,))
+    pool.trace = []
+    pool.add_commit(40, 0, schedule.CONTENT)
+    cycles = schedule.arrival_cycles(128, 705, 16)
+    sample = schedule.make_sample(0, cycles, [(0, 256, True)])
+    pool.add_sample(sample)
+    pool.run(extra_cycles=40)
+    assert sample.kind == schedule.UNPROCESSED
+    assert refresh_starts(pool.trace, 0)[0] < sample.last_cycle
+
+
+def test_alternating_contexts_need_a_longer_gap():
+    # With 16 idle cycles the returning context's heads are still owed at
+    # 705; the gap of the source contract serves every sample.
+    lengths = [96, 213, 256]
+    assert schedule.alternating_failures(2, 705, 6, 16, lengths) == lengths
+    assert schedule.alternating_failures(2, 705, 6, 39, range(8, 401)) == []
+
+
+def test_bursts_miss_beats():
+    # Evenly spread beats are served at 705, bursts of 7 beats are not
+    assert schedule.burst_misses(2, 96, 1, 705, 6) == 0
+    assert schedule.burst_misses(2, 96, 7, 705, 6) > 0
+
+
+def window_arrivals(count, seed, rate=705, window=64):
+    # Random arrivals with at most floor(W * rate / 1000) + 1 beats in any
+    # W consecutive cycles, W up to the window
+    chance = random.Random(seed)
+    cycles = []
+    cycle = 16
+    while len(cycles) < count:
+        allowed = True
+        for width in range(1, window + 1):
+            inside = sum(1 for earlier in cycles[-width:] if earlier > cycle - width)
+            if inside + 1 > width * rate // 1000 + 1:
+                allowed = False
+                break
+        if allowed and chance.random() < 0.95:
+            cycles.append(cycle)
+        cycle += 1
+    return cycles
+
+
+def test_spacing_rule_is_served():
+    for seed in range(3):
+        cycles = window_arrivals(256 * 6, seed)
+        pool = schedule.LanePool(2)
+        for number in range(6):
+            lead = 6 if number == 0 else 0
+            pool.add_sample(schedule.make_sample(0, cycles[256 * number:256 * (number + 1)],
+                                                 schedule.protected_map(256, lead)))
+        samples = pool.run()
+        assert all(sample.kind == schedule.WARM and not sample.missed for sample in samples[1:])
+
+
+def test_short_map_beats_hold_off_a_cold_start():
+    # s1's map is too short, but its start was taken in cycle 1, so its
+    # beats count as processed and s2, back to back, is not cold.
+    pool = schedule.LanePool(2, armed=(0, 1))
+    first = schedule.make_sample(1, range(16, 48), [(6, 58, True)])
+    short = schedule.make_sample(0, range(88, 96), [(2, 12, True)])
+    after = schedule.make_sample(0, range(96, 128), [(6, 58, True)])
+    for sample in (first, short, after):
+        pool.add_sample(sample)
+    pool.run(extra_cycles=40)
+    assert short.kind == schedule.UNPROCESSED and short.taken
+    assert after.kind == schedule.UNPROCESSED
