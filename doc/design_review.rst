@@ -204,7 +204,7 @@ The table lists every finding. Severity S is serious, M minor.
        not 16 idle cycles, and the refresh of the latest context is held
        only after a processed sample. The next sample of context 0 starts
        cold and the one after warm (Specification 3.2, 4.3).
-     - ``test=tb_stuck_context``; model tests
+     - ``test=chain`` after step 8 (contexts 56 and 57); model tests
        ``test_stuck_context_recovers_cold``,
        ``test_cold_start_counts_only_processed_beats``,
        ``test_short_map_beats_hold_off_a_cold_start``,
@@ -216,7 +216,7 @@ The table lists every finding. Severity S is serious, M minor.
      - S
      - The contract now asks for both heads valid at a context change;
        contexts in turn need 39 idle cycles at 705 (Specification 4.5).
-     - ``test=tb_context_alternate``; model test
+     - ``test=chain`` after step 9 (contexts 58 and 59); model test
        ``test_alternating_contexts_need_a_longer_gap``
    * - R28
      - A commit to another context during a same-context run at 705: its
@@ -226,7 +226,8 @@ The table lists every finding. Severity S is serious, M minor.
      - No bound by design; the specification states the wait and the
        waits measured by the model, and a sample that comes first passes
        unprocessed and the next starts cold (Specification 4.3, 4.5).
-     - ``test=tb_refresh_cycle1``; ``runs/lane_schedule.rst``; model
+     - ``test=cenc`` after step 8 (contexts 20 and 21);
+       ``runs/lane_schedule.rst``; model
        test ``test_no_refresh_starts_in_cycles_1_to_3``
    * - R29
      - Bursts of 141 beats and 59 idle cycles keep the mean at 705 but
@@ -246,7 +247,7 @@ The table lists every finding. Severity S is serious, M minor.
        own read. The read is now held off in cycle 2 as well, so no
        refresh starts in cycles 1 to 3 of any sample start
        (Specification 4.3).
-     - ``test=tb_refresh_cycle1``; model test
+     - ``test=cenc`` after step 8 (contexts 20 and 21); model test
        ``test_no_refresh_starts_in_cycles_1_to_3``
    * - R31
      - A map that runs past TLAST costs later well-formed samples of the

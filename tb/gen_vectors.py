@@ -188,12 +188,14 @@ class Program:
         self.spread = None
         self.rate = contract.rate
         self.idle_run = 1000
+        self.start_distance = 1000
         self.mismatch = 0
 
     @staticmethod
     def new_engine():
         engine = Engine()
         engine.heads = set()
+        engine.quiet = 1000
         return engine
 
     def engines(self):
@@ -486,6 +488,9 @@ class Program:
             self.stream.append((STREAM_IDLE << 60) | cycles)
             self.time += cycles
             self.idle_run += cycles
+            self.start_distance += cycles
+            for engine in self.engines():
+                engine.quiet += cycles
 
     def slot(self, number):
         # cycle of beat slot number at the offered rate
@@ -528,6 +533,9 @@ class Program:
         mark = self.mark()
         sample = len(self.samples)
         gap_before = self.idle_run
+        spaced = self.start_distance >= schedule.START_SPACING
+        self.start_distance = 0
+        quiet_before = [engine.quiet for engine in self.engines()]
         cycles = []
         if clear_fast:
             state = self.scenarios[0][1].contexts[context]
@@ -553,6 +561,7 @@ class Program:
                                | (last << 22) | (context << 16) | (data & 0xffff))
             cycles.append(self.time + 100)
             self.time += 1
+            self.start_distance += 1
         self.idle_run = 0
         self.spread = base + len(beats)
 
@@ -567,9 +576,19 @@ class Program:
             parity = state.parity
             entries = list(state.map_entries[4 * parity:4 * parity + 4])
             walk = cenc.walk_sample(entries, 2 * len(beats))
+            # Only beats of processed samples hold off a cold start, and a
+            # start fewer than 8 cycles after the one before is never processed
             warm = (engine.previous == (context, True) and not any(state.host_write)
                     and state.map_ready[parity])
-            processed = warm or (gap_before >= schedule.CONTEXT_GAP and context in engine.heads)
+            cold = quiet_before[scenario_number] >= schedule.CONTEXT_GAP and context in engine.heads
+            processed = spaced and (warm or cold)
+            map_total = sum(entry.clear + entry.protected for entry in cenc.sample_map(entries))
+            heads_ready = all(state.head_valid[ram] or state.refresh_pending[ram] for ram in (CONTENT, LOCAL))
+
+            # a map under 16 bytes is seen after cycle 1, so such a sample
+            # still holds off the next cold start
+            taken = (processed and state.map_ready[parity] and map_total < cenc.MINIMUM_MAP_BYTES
+                     and (warm or heads_ready))
             edit_options = [edits] if edits in (True, False) else [True, False]
             if domain not in (True, False):
                 edit_options = sorted(set(option and dom for option in edit_options for dom in (True, False)))
@@ -577,6 +596,7 @@ class Program:
                 edit_options = sorted(set(option and domain for option in edit_options))
             if not engine.in_sync:
                 engine.run_sample(context, beats)
+                engine.quiet += len(beats)
                 alts.append({"mask": mask, "unprocessed": True})
                 certain_edit = False
                 continue
@@ -594,6 +614,7 @@ class Program:
                                              edit_enable=not edit_options[0])
             # continue the scenario from the engine's own state
             final.heads = set(engine.heads)
+            final.quiet = 0 if kind != UNPROCESSED or taken else engine.quiet + len(beats)
             if kind != UNPROCESSED:
                 final.heads.discard(context)
                 if final.mismatch_count != before.mismatch_count and scenario_number == 0:
@@ -975,6 +996,11 @@ def build_cenc(contract):
 
     for context in (1, 2, 3, 4, 5, 8, 6, 9, 12, 13, 14, 15, 16):
         program.settled_status(context)
+    program.note(8)
+
+    # Commits of one context while another streams back-to-back
+    refresh_cycle1(program, (20, 21))
+
     program.end()
     return program
 
@@ -1159,6 +1185,16 @@ def build_chain(contract):
     # Block 0 of the local key for a warm successor while the burst before
     # it still ends
     burst_successors(program, 46)
+    program.note(8)
+
+    # A context stuck after a context change, then two contexts in turn
+    stuck_context(program, (56, 57))
+    program.note(9)
+    context_alternate(program, (58, 59))
+    program.note(10)
+
+    # A cold start right after an unprocessed sample of another context
+    cold_after_unprocessed(program, (60, 61))
 
     program.end()
     return program
@@ -2297,93 +2333,95 @@ STUCK_FIRST = 3
 STUCK_LAST = 8
 
 
-def stuck_stream(program, recovery):
-    """Context 0 back-to-back, a sample of context 1 between, and context 0
-    again. Each scenario of the group has context 0 processed again from
-    one sample of recovery onwards, so the run fails where it never is."""
+def stuck_stream(program, recovery, contexts):
+    """The first context back-to-back, a sample of the second between, and
+    the first again. Each scenario of the group has the first context
+    processed again from one sample of recovery onwards, so the run fails
+    where it never is."""
+    stuck, other = contexts
     length = STUCK_LENGTH
     lead = CONTRACT_LEAD[program.contract.lanes]
     first = (lead, 2 * length - lead)
     whole = (0, 2 * length)
-    for context in (0, 1):
+    for context in contexts:
         program.arm(context)
-    parity = program.engine.contexts[0].parity
-    program.write_map(0, parity, [first])
-    program.write_map(1, program.engine.contexts[1].parity, [first])
+    parity = program.engine.contexts[stuck].parity
+    program.write_map(stuck, parity, [first])
+    program.write_map(other, program.engine.contexts[other].parity, [first])
     plan = []
 
-    # s0 and s1 of context 0, s2 of context 1
+    # s0 and s1 of the stuck context, s2 of the other
     program.release(program.hold())
-    sample, mark = program.sample(0, random_beats(program, length), gap=24, must_process=True)
+    sample, mark = program.sample(stuck, random_beats(program, length), gap=24, must_process=True)
     plan.append((sample, [first + (True,)]))
     program.wait_mark(mark)
-    program.write_map(0, 1 - parity, [whole])
-    sample, mark = program.sample(0, random_beats(program, length), must_process=True)
+    program.write_map(stuck, 1 - parity, [whole])
+    sample, mark = program.sample(stuck, random_beats(program, length), must_process=True)
     plan.append((sample, [whole + (True,)]))
     program.wait_mark(mark)
-    program.write_map(0, parity, [first])
-    sample, _ = program.sample(1, random_beats(program, length), gap=schedule.CONTEXT_GAP, must_process=True)
+    program.write_map(stuck, parity, [first])
+    sample, _ = program.sample(other, random_beats(program, length), gap=schedule.CONTEXT_GAP, must_process=True)
     plan.append((sample, [first + (True,)]))
 
-    # s3 to s8 of context 0
+    # s3 to s8 of the stuck context
     program.begin_group(len(recovery))
     for number in range(STUCK_FIRST, STUCK_LAST + 1):
         for scenario, (_, engine) in enumerate(program.scenarios):
             if recovery[scenario] == number:
-                engine.heads.add(0)
+                engine.heads.add(stuck)
             else:
-                engine.heads.discard(0)
-
-        # The start decision after an unprocessed sample is the scenario's,
-        # so the short gap before a back-to-back sample does not decide it.
-        if number > STUCK_FIRST:
-            program.idle_run = max(program.idle_run, schedule.CONTEXT_GAP)
+                engine.heads.discard(stuck)
         gap = schedule.CONTEXT_GAP if number == STUCK_FIRST else 0
-        sample, mark = program.sample(0, random_beats(program, length), gap=gap)
+        sample, mark = program.sample(stuck, random_beats(program, length), gap=gap)
         plan.append((sample, [(first if number == STUCK_FIRST else whole) + (True,)]))
         if number < STUCK_LAST:
             program.wait_mark(mark)
-            program.write_map(0, (parity + number) % 2, [whole])
+            program.write_map(stuck, (parity + number) % 2, [whole])
     program.end_group(keep=0)
     return plan
 
 
-def build_stuck_context(contract):
+def stuck_context(program, contexts):
     """A context whose head refresh is still owed when its next sample comes
     must be processed again by a later sample of the same stream, and not
     pass every beat as received to the end (specification, sections 3.2
-    and 4.3)."""
+    and 4.3). Both contexts must be unused so far."""
+    stuck, other = contexts
     recovery = list(range(STUCK_FIRST, STUCK_LAST + 1))
 
-    # the lane model names the sample where context 0 is processed again,
-    # and every later one stays processed
-    probe = Program("stuck_context", contract, 8, 100000)
+    # the lane model names the sample where the stuck context is processed
+    # again, and every later one stays processed
+    probe = Program(program.name, program.contract, 8, 100000)
     probe.preamble(edits=False)
-    plan = stuck_stream(probe, recovery)
-    modelled = lane_outcome(probe, plan, armed=(0, 1))
+    plan = stuck_stream(probe, recovery, contexts)
+    modelled = lane_outcome(probe, plan, armed=contexts)
     kinds = [sample.kind for sample in modelled]
     if kinds[:STUCK_FIRST] != [schedule.COLD, schedule.WARM, schedule.COLD]:
-        raise ValueError(f"stuck_context: the lane model starts s0 to s2 as {kinds[:STUCK_FIRST]}")
+        raise ValueError(f"{program.name}: the lane model starts s0 to s2 as {kinds[:STUCK_FIRST]}")
     processed = [number for number in recovery if kinds[number] != schedule.UNPROCESSED]
     if processed:
         if any(kinds[number] == schedule.UNPROCESSED for number in range(processed[0], STUCK_LAST + 1)):
-            raise ValueError(f"stuck_context: the lane model leaves context 0 unprocessed again: {kinds}")
+            raise ValueError(f"{program.name}: the lane model leaves context {stuck} unprocessed again: {kinds}")
         recovery = processed[:1]
 
-    program = Program("stuck_context", contract, 8, 100000)
-    program.preamble(edits=False)
-    stuck_stream(program, recovery)
+    stuck_stream(program, recovery, contexts)
     program.drain()
-    program.settled_status(1)
-    state = program.engine.contexts[1]
-    program.check_context(1, state.unprocessed_count << 4, 0xFF0)
-    program.settled_status(0)
+    program.settled_status(other)
+    state = program.engine.contexts[other]
+    program.check_context(other, state.unprocessed_count << 4, 0xFF0)
+    program.settled_status(stuck)
 
     # beats passed by unprocessed samples and by the lane model's misses
     if len(recovery) == 1:
         passed = sum(len(sample.cycles) if sample.kind == schedule.UNPROCESSED else len(sample.missed)
-                     for sample in modelled if sample.context == 0)
-        program.check_context(0, min(passed, 255) << 4, 0xFF0)
+                     for sample in modelled if sample.context == stuck)
+        program.check_context(stuck, min(passed, 255) << 4, 0xFF0)
+
+
+def build_stuck_context(contract):
+    program = Program("stuck_context", contract, 8, 100000)
+    program.preamble(edits=False)
+    stuck_context(program, (0, 1))
     program.end()
     return program
 
@@ -2395,15 +2433,14 @@ REFRESH_LENGTH = 256
 REFRESH_SAMPLES = 4
 
 
-def build_refresh_cycle1(contract):
-    """Both key RAMs of context 1 committed while context 0 streams
-    back-to-back at the contract rate. The refresh that the commits owe
-    takes no lane that the stream needs, so every beat of context 0 is
+def refresh_cycle1(program, contexts):
+    """Both key RAMs of the second context committed while the first
+    streams back-to-back at the contract rate. The refresh that the commits
+    owe takes no lane that the stream needs, so every beat of the stream is
     processed, and it completes once the stream stops (specification,
-    sections 3.4 and 4.3)."""
-    program = Program("refresh_cycle1", contract, 9, 200000)
-    program.preamble(edits=False)
-    stream, other = 0, 1
+    sections 3.4 and 4.3). Both contexts must be unused so far."""
+    contract = program.contract
+    stream, other = contexts
     length = REFRESH_LENGTH
     lead = CONTRACT_LEAD[contract.lanes]
     maps = [[(lead, 2 * length - lead)]] + [[(0, 2 * length)]] * (REFRESH_SAMPLES - 1)
@@ -2448,7 +2485,7 @@ def build_refresh_cycle1(contract):
                 modelled = lane_outcome(program, plan, (stream, other), commits)
                 for sample in modelled:
                     if sample.kind == schedule.UNPROCESSED or sample.missed:
-                        raise ValueError(f"refresh_cycle1: commits at {landing} and {landing + local_after} "
+                        raise ValueError(f"{program.name}: commits at {landing} and {landing + local_after} "
                                          f"leave sample {sample.sequence} {sample.kind} with beats "
                                          f"{schedule.ranges(sorted(sample.missed))} missed in the lane model")
 
@@ -2464,6 +2501,12 @@ def build_refresh_cycle1(contract):
     for context in (stream, other):
         program.settled_status(context)
         program.check_context(context, program.engine.contexts[context].unprocessed_count << 4, 0xFF0)
+
+
+def build_refresh_cycle1(contract):
+    program = Program("refresh_cycle1", contract, 9, 200000)
+    program.preamble(edits=False)
+    refresh_cycle1(program, (0, 1))
     program.end()
     return program
 
@@ -2475,18 +2518,17 @@ ALTERNATE_RATE = 640
 ALTERNATE_LENGTHS = (117, 400, 400, 117, 256, 213, 160, 331, 290, 256, 117, 400)
 
 
-def build_context_alternate(contract):
+def context_alternate(program, contexts):
     """Two contexts alternating, exactly 16 idle cycles at each change and
     6 clear bytes ahead of each sample's protected data. Every sample is a
-    cold start, processed whole (specification, section 4.5)."""
-    program = Program("context_alternate", contract, 10, 200000)
-    program.preamble(edits=False)
-    contexts = (0, 1)
-    lead = CONTRACT_LEAD[contract.lanes]
+    cold start, processed whole (specification, section 4.5). Both contexts
+    must be unused so far."""
+    rate = program.rate
+    lead = CONTRACT_LEAD[program.contract.lanes]
     maps = [(lead, 2 * length - lead) for length in ALTERNATE_LENGTHS]
-    for context in contexts:
+    for number, context in enumerate(contexts):
         program.arm(context)
-        program.write_map(context, program.engine.contexts[context].parity, [maps[context]])
+        program.write_map(context, program.engine.contexts[context].parity, [maps[number]])
     program.release(program.hold())
     program.rate = ALTERNATE_RATE
     plan = []
@@ -2502,21 +2544,76 @@ def build_context_alternate(contract):
         if number + 2 < len(ALTERNATE_LENGTHS):
             program.wait_mark(mark)
             program.write_map(context, program.engine.contexts[context].parity, [maps[number + 2]])
-    program.rate = contract.rate
+    program.rate = rate
     program.drain()
 
     modelled = lane_outcome(program, plan, armed=contexts)
     for sample in modelled:
         if sample.kind != schedule.COLD or sample.missed:
-            raise ValueError(f"context_alternate: sample {sample.sequence} is {sample.kind} with beats "
+            raise ValueError(f"{program.name}: sample {sample.sequence} is {sample.kind} with beats "
                              f"{schedule.ranges(sorted(sample.missed))} missed in the lane model at "
                              f"{ALTERNATE_RATE} beats a kcycle")
     for context in contexts:
         program.settled_status(context)
         state = program.engine.contexts[context]
         program.check_context(context, state.unprocessed_count << 4, 0xFF0)
+
+
+def build_context_alternate(contract):
+    program = Program("context_alternate", contract, 10, 200000)
+    program.preamble(edits=False)
+    context_alternate(program, (0, 1))
     program.end()
     return program
+
+
+# The cold start after the unprocessed sample clears the start rule and
+# both head refreshes by a few cycles, and one block started for a warm
+# successor of the burst would take 11 of them.
+BURST_LENGTH = 64
+UNPROCESSED_LENGTH = 33
+
+
+def cold_after_unprocessed(program, contexts):
+    """A full-rate burst of the first context, then at once a sample of the
+    second, which is never armed, and back-to-back the first context again.
+    Once the unprocessed sample starts, no block is started for a warm
+    successor of the burst, and its beats do not hold off a cold start, so
+    the first context starts cold with both heads refreshed (specification,
+    sections 3.2 and 4.3). Both contexts must be unused so far."""
+    burst, other = contexts
+    lead = program.contract.budget + 4
+    first = (lead, 2 * BURST_LENGTH - lead)
+    second = (lead, 128 - lead)
+    program.arm(burst)
+    parity = program.engine.contexts[burst].parity
+    program.write_map(burst, parity, [first])
+    program.write_map(burst, 1 - parity, [second])
+    program.release(program.hold())
+    rate = program.rate
+    program.rate = schedule.FULL_RATE
+    plan = []
+    sample, _ = program.sample(burst, random_beats(program, BURST_LENGTH), gap=24, lenient=True)
+    plan.append((sample, [first + (True,)]))
+    sample, _ = program.sample(other, random_beats(program, UNPROCESSED_LENGTH), gap=1)
+    plan.append((sample, [(0, 2 * UNPROCESSED_LENGTH, True)]))
+    program.rate = rate
+
+    # the lane model below confirms the refresh
+    for engine in program.engines():
+        engine.heads.add(burst)
+    sample, _ = program.sample(burst, random_beats(program, 64))
+    plan.append((sample, [second + (True,)]))
+    program.drain()
+
+    modelled = lane_outcome(program, plan, armed=(burst,))
+    kinds = [sample.kind for sample in modelled]
+    if kinds[1:] != [schedule.UNPROCESSED, schedule.COLD] or modelled[2].missed:
+        raise ValueError(f"{program.name}: the lane model starts the samples as {kinds}, with beats "
+                         f"{schedule.ranges(sorted(modelled[2].missed))} of the last missed")
+    program.settled_status(burst)
+    program.settled_status(other)
+    program.check_context(other, program.engine.contexts[other].unprocessed_count << 4, 0xFF0)
 
 
 # ------------------------------------------------------------------------
@@ -2536,6 +2633,10 @@ BUILDERS = {
     "mbist": build_mbist,
     "ahb_errors": build_ahb_errors,
     "edits": build_edits,
+}
+
+# Parts of chain and cenc, built alone only when named
+PARTS = {
     "stuck_context": build_stuck_context,
     "refresh_cycle1": build_refresh_cycle1,
     "context_alternate": build_context_alternate,
@@ -2548,11 +2649,14 @@ def main():
     parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "vectors"))
     parser.add_argument("tests", nargs="*", default=list(BUILDERS))
     arguments = parser.parse_args()
+    unknown = [name for name in arguments.tests if name not in BUILDERS and name not in PARTS]
+    if unknown:
+        parser.error(f"no test {', '.join(unknown)}; tests are {', '.join(list(BUILDERS) + list(PARTS))}")
 
     contract = Contract(arguments.lanes)
     os.makedirs(arguments.output, exist_ok=True)
     for name in arguments.tests:
-        program = BUILDERS[name](contract)
+        program = {**BUILDERS, **PARTS}[name](contract)
         path = program.save(arguments.output)
         print(f"{path}: {len(program.samples)} samples, {len(program.host)} host steps")
 
