@@ -74,13 +74,20 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_L -apply_ndr half
 
 # Leaves over CLOCK_LEAF_SPAN are split after the tree. Macro clock pins
-# arrive CLOCK_MACRO_LEAD before the mean register arrival, a hardened
-# block's pin by its own insertion delay; CLOCK_BUFFER_DELAY is a loaded
-# BUFx12 at the slow corner. All in um and ps.
+# arrive CLOCK_MACRO_LEAD before the target leaf arrival, a hardened
+# block's pin by its own insertion delay; their buffers start from a tree
+# net CLOCK_MACRO_HEADROOM early and are delayed up to it. All in um and ps.
 export CLOCK_LEAF_SPAN       = 45
 export CLOCK_MACRO_LEAD      = 20
-export CLOCK_BUFFER_DELAY    = 20
+export CLOCK_MACRO_HEADROOM  = 60
 export CLOCK_BLOCK_INSERTION = 115
+
+# Early leaves and clock gates are delayed towards the CLOCK_BALANCE_PERCENTILE
+# leaf arrival of their clock in up to CLOCK_BALANCE_ROUNDS rounds, until
+# each is within CLOCK_BALANCE_TOLERANCE (ps); macro feeds follow.
+export CLOCK_BALANCE_ROUNDS     = 5
+export CLOCK_BALANCE_TOLERANCE  = 8
+export CLOCK_BALANCE_PERCENTILE = 98
 
 # ------------------------------------------------------------------ routing
 export SKIP_REPORT_METRICS = 1

@@ -60,12 +60,12 @@ export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ------------------------------------------------------------- clock tree
-# Gated branches are balanced by level against the free ones. With the
-# builder's own clusters (up to 30 sinks over 50 um) the free registers
-# of the first run spread over 62 ps and hclk over 100 ps at SS, most of
-# it in the leaf wires on the lower layers, so clusters are kept small.
+# With the builder's own clusters (up to 30 sinks over 50 um) the free
+# registers of the first run spread over 62 ps and hclk over 100 ps at SS,
+# much of it in the leaf wires on the lower layers, so clusters are kept
+# small. The leaves are balanced by delay after the tree.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 \
-                  -sink_clustering_max_diameter 25 -balance_levels \
+                  -sink_clustering_max_diameter 25 \
                   -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr half
 export CLOCK_LEAF_SPAN = 30
 

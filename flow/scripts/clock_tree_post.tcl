@@ -129,23 +129,61 @@ foreach { net driver sinks } $leaves {
   incr split
 }
 puts "clock_tree_post: $split leaves over $::env(CLOCK_LEAF_SPAN) um split with $clones added buffers"
+
+# A tree net that drives registers beside buffers or gates hands its
+# registers to a leaf buffer of their own, so that they can be balanced
+# without moving the subtree beside them.
+set isolated 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set registers {}
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [string match ICG* [$master getName]] || [string match BUF* [$master getName]] || [$master isBlock] } {
+      set tree 1
+    } elseif { [$master isSequential] } {
+      lappend registers $iterm
+    }
+  }
+  if { !$tree || [llength $registers] == 0 } {
+    continue
+  }
+  set leaf [odb::dbInst_create $block $buffer_master clkbuf_leaf_own_$isolated]
+  set leaf_net [odb::dbNet_create $block clknet_leaf_own_$isolated]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [sink_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $leaf setLocation [expr { $sum_x / [llength $registers] }] [expr { $sum_y / [llength $registers] }]
+  $leaf setPlacementStatus PLACED
+  incr isolated
+}
+puts "clock_tree_post: $isolated tree nets hand their registers to a leaf buffer of their own"
 global_connect
 
-# ------------------------------------------------------ macro clock pins
-# Each macro clock pin and the partition's clock pin gets a buffer of its
-# own beside the pin, fed from the tree net whose arrival makes the pin's
-# clock arrive CLOCK_MACRO_LEAD (SRAMs) or the partition's own insertion
-# delay (CLOCK_BLOCK_INSERTION) before the mean register arrival. On a
-# leaf, a 25 fF SRAM clock pin arrived 40 to 65 ps after the registers
-# (partition, first routed run).
+# -------------------------------------------------------------- arrivals
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-proc pin_arrival { name } {
-  set pin [get_pins -quiet $name]
+proc pin_arrival { iterm } {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   if { [llength $pin] != 1 } {
     return ""
   }
@@ -154,22 +192,6 @@ proc pin_arrival { name } {
     return ""
   }
   return $arrival
-}
-
-# Mean register arrival at the clock of the macro's nearest register
-proc mean_register_arrival { clock } {
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if { [string match ICG* [get_property $cell ref_name]] } {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival ne "" && abs($arrival) < 1.0e6 } {
-      lappend arrivals $arrival
-    }
-  }
-  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
 proc net_driver { net } {
@@ -181,9 +203,281 @@ proc net_driver { net } {
   return ""
 }
 
-# Nets from the register's leaf up to the clock root, with the arrival at
-# each net's driver output. Nets below a clock gate are dropped, so that
-# a macro never hangs on a gated clock.
+proc is_gate { inst } {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_tree_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc clock_input { inst } {
+  if { [is_gate $inst] } {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+proc percentile { values fraction } {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr { int(floor(($fraction / 100.0) * ([llength $sorted] - 1))) }]]
+}
+
+# --------------------------------------------------------------- balance
+# The tree builder matches levels, not delays: after it, the leaves of the
+# register tree arrived from 371 to 446 ps and the gated groups from 371
+# to 448 ps at SS with placement wires (run ctsA), against a budget of
+# 50 ps. Early leaves and clock gates therefore get delay buffers ahead
+# of their input until they are within the tolerance of a late leaf
+# arrival of their clock (CLOCK_BALANCE_PERCENTILE), fixed in the first
+# round. A gate whose leaves are late on the whole takes its input one
+# level up the register tree. Moving late leaves up as well, and a target
+# taken afresh each round, did not converge (run ctsB): each move loaded
+# the net above, and each delay raised the target.
+set fast_delay [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set slow_delay [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set ::clock_delay_index 0
+
+# Leaf nets: a tree buffer driving register clock pins and nothing else
+# of the tree, with their mean arrival. A net that also feeds buffers or
+# gates is left alone, since a delay there would move its subtree too.
+proc clock_leaves { block } {
+  set leaves {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver eq "" || ![is_tree_buffer [$driver getInst]] } {
+      continue
+    }
+    set arrivals {}
+    set mixed 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [is_gate $inst] || [is_tree_buffer $inst] || [[$inst getMaster] isBlock] } {
+        set mixed 1
+        break
+      }
+      if { ![[$inst getMaster] isSequential] } {
+        continue
+      }
+      set arrival [pin_arrival $iterm]
+      if { $arrival ne "" } {
+        lappend arrivals $arrival
+      }
+    }
+    if { !$mixed && [llength $arrivals] > 0 } {
+      lappend leaves [list $net [$driver getInst] [mean $arrivals] [llength $arrivals]]
+    }
+  }
+  return $leaves
+}
+
+# Clock gate above a net, or "" below the root
+proc gate_above { net } {
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [is_gate $inst] } {
+      return $inst
+    }
+    set input [clock_input $inst]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# Clock of a leaf, from one of its register pins
+proc leaf_clock { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set clocks [get_property $pin clocks]
+      if { [llength $clocks] > 0 } {
+        return [get_name [lindex $clocks 0]]
+      }
+    }
+  }
+  return ""
+}
+
+# One level up: the input takes the net that feeds its present driver. A
+# driver left without loads is removed with its net.
+proc move_up { input } {
+  set net [$input getNet]
+  set driver [net_driver $net]
+  if { $driver eq "" } {
+    return 0
+  }
+  set parent [$driver getInst]
+  if { [is_gate $parent] || ![is_tree_buffer $parent] } {
+    return 0
+  }
+  set above [[clock_input $parent] getNet]
+  if { $above eq "NULL" } {
+    return 0
+  }
+  $input disconnect
+  $input connect $above
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+# A delay buffer ahead of the input, beside its cell
+proc delay_input { block master input } {
+  set net [$input getNet]
+  set buffer [odb::dbInst_create $block $master clkbuf_delay_$::clock_delay_index]
+  set delayed [odb::dbNet_create $block clknet_delay_$::clock_delay_index]
+  incr ::clock_delay_index
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $input disconnect
+  $input connect $delayed
+  $buffer setLocation {*}[[$input getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# The largest buffer that does not overshoot the gap, or none
+proc delay_for { gap delay_of tolerance fast slow } {
+  if { $gap - [dict get $delay_of [$slow getName]] > -$tolerance / 2.0 } {
+    return $slow
+  }
+  if { $gap - [dict get $delay_of [$fast getName]] > -$tolerance / 2.0 } {
+    return $fast
+  }
+  return ""
+}
+
+# Delays of the two buffers as placed, from the leaves they moved in the
+# round before; the first round starts from estimates at SS.
+set ::clock_targets [dict create]
+set delay_of [dict create [$fast_delay getName] 15.0 [$slow_delay getName] 30.0]
+set delayed {}
+for { set round 0 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
+  estimate_parasitics -placement
+  set leaves [clock_leaves $block]
+
+  # Leaf arrivals by clock and by gate
+  set by_clock [dict create]
+  set by_gate [dict create]
+  set gate_clock [dict create]
+  set leaf_arrival [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net driver arrival count
+    set clock [leaf_clock $net]
+    dict lappend by_clock $clock $arrival
+    dict set leaf_arrival [$driver getName] $arrival
+    set gate [gate_above $net]
+    if { $gate ne "" } {
+      dict lappend by_gate $gate $arrival
+      dict set gate_clock $gate $clock
+    }
+  }
+
+  # Measured delay of each buffer kind, from the leaves moved last round
+  set measured [dict create]
+  foreach { name before master } $delayed {
+    if { [dict exists $leaf_arrival $name] } {
+      dict lappend measured $master [expr { [dict get $leaf_arrival $name] - $before }]
+    }
+  }
+  dict for { master deltas } $measured {
+    dict set delay_of $master [mean $deltas]
+  }
+
+  # The target is fixed in the first round, so that delays never chase it
+  set summary {}
+  dict for { clock arrivals } $by_clock {
+    if { ![dict exists $::clock_targets $clock] } {
+      dict set ::clock_targets $clock [percentile $arrivals $::env(CLOCK_BALANCE_PERCENTILE)]
+    }
+    lappend summary "$clock [llength $arrivals] leaves [format %.1f [tcl::mathfunc::min {*}$arrivals]]\
+      to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps, target\
+      [format %.1f [dict get $::clock_targets $clock]]"
+  }
+  dict for { master delay } $delay_of {
+    lappend summary "$master [format %.1f $delay] ps"
+  }
+  puts "clock_tree_post: balance round $round: [join $summary {; }]"
+  if { $round == $::env(CLOCK_BALANCE_ROUNDS) } {
+    break
+  }
+
+  # A gate is delayed by the gap of its latest leaf, and moved up when its
+  # leaves are late on the whole; its leaves wait for the next round
+  set moved_gates {}
+  set delayed {}
+  set moves 0
+  dict for { gate arrivals } $by_gate {
+    set target [dict get $::clock_targets [dict get $gate_clock $gate]]
+    set gap [expr { $target - [tcl::mathfunc::max {*}$arrivals] }]
+    if { [mean $arrivals] - $target > $tolerance } {
+      incr moves [move_up [$gate findITerm CLK]]
+      lappend moved_gates $gate
+    } elseif { $gap > $tolerance } {
+      set master [delay_for $gap $delay_of $tolerance $fast_delay $slow_delay]
+      if { $master ne "" } {
+        incr moves [delay_input $block $master [$gate findITerm CLK]]
+        lappend moved_gates $gate
+      }
+    }
+  }
+  foreach leaf $leaves {
+    lassign $leaf net driver arrival count
+    if { [gate_above $net] in $moved_gates } {
+      continue
+    }
+    set gap [expr { [dict get $::clock_targets [leaf_clock $net]] - $arrival }]
+    if { $gap > $tolerance } {
+      set master [delay_for $gap $delay_of $tolerance $fast_delay $slow_delay]
+      if { $master ne "" } {
+        incr moves [delay_input $block $master [$driver findITerm A]]
+        lappend delayed [$driver getName] $arrival [$master getName]
+      }
+    }
+  }
+  puts "clock_tree_post: balance round $round: $moves moves"
+  if { $moves == 0 } {
+    break
+  }
+  detailed_placement
+}
+global_connect
+
+# ------------------------------------------------------ macro clock pins
+# Each macro clock pin and the partition's clock pin gets a buffer of its
+# own beside the pin, so that the pin's clock arrives CLOCK_MACRO_LEAD
+# (SRAMs) or the partition's own insertion delay (CLOCK_BLOCK_INSERTION)
+# before its clock's target leaf arrival. The buffer is fed from the free
+# tree above the pin's nearest register, early, and delayed in rounds as
+# the leaves are: feeds chosen by the tree's arrivals alone came 10 to 65
+# ps late (run ctsA), and moving them up the tree did not cure it, since
+# the wire to the macro's edge grew with each move.
 proc nets_above { net } {
   set chain {}
   while { $net ne "NULL" && $net ne "" } {
@@ -192,16 +486,15 @@ proc nets_above { net } {
       break
     }
     set inst [$driver getInst]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
+    if { [is_gate $inst] } {
       set chain {}
-      set input [$inst findITerm CLK]
     } else {
-      set arrival [pin_arrival [$inst getName]/[[$driver getMTerm] getName]]
+      set arrival [pin_arrival $driver]
       if { $arrival ne "" } {
         lappend chain $net $arrival
       }
-      set input [$inst findITerm A]
     }
+    set input [clock_input $inst]
     if { $input eq "NULL" } {
       break
     }
@@ -210,20 +503,20 @@ proc nets_above { net } {
   return $chain
 }
 
-set buffer_delay $::env(CLOCK_BUFFER_DELAY)
-set mean_arrival [mean_register_arrival [get_clocks clk]]
-puts "clock_tree_post: mean clk register arrival [format %.1f $mean_arrival] ps"
-
+set target_clk [dict get $::clock_targets clk]
+set macro_feeds {}
 set index 0
 foreach { iterm register } $::macro_clock_pins {
   set is_block [expr { ![string match fake* [[[$iterm getInst] getMaster] getName]] }]
   set lead [expr { $is_block ? $::env(CLOCK_BLOCK_INSERTION) : $::env(CLOCK_MACRO_LEAD) }]
-  set target [expr { $mean_arrival - $lead - $buffer_delay }]
+  set target [expr { $target_clk - $lead }]
 
+  # Start early, from the net nearest CLOCK_MACRO_HEADROOM before the
+  # target, and let the delay rounds below bring the pin up to it
   set trunk [$register getNet]
   set best_error ""
   foreach { net arrival } [nets_above $trunk] {
-    set error [expr { abs($arrival - $target) }]
+    set error [expr { abs($arrival + $::env(CLOCK_MACRO_HEADROOM) - $target) }]
     if { $best_error eq "" || $error < $best_error } {
       set best_error $error
       set trunk $net
@@ -249,10 +542,32 @@ foreach { iterm register } $::macro_clock_pins {
   set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
   $buffer setLocation {*}$nearest
   $buffer setPlacementStatus PLACED
-  puts "clock_tree_post: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on\
-    clkbuf_macro_$index from [$trunk getName], target [format %.1f $target] ps,\
-    off by [format %.1f $best_error] ps"
+  lappend macro_feeds $iterm $buffer $target
   incr index
+}
+global_connect
+detailed_placement
+
+for { set round 0 } { $round <= $::env(CLOCK_BALANCE_ROUNDS) } { incr round } {
+  estimate_parasitics -placement
+  set moves 0
+  foreach { iterm buffer target } $macro_feeds {
+    set arrival [pin_arrival $iterm]
+    set offset [expr { $arrival - $target }]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if { $round == $::env(CLOCK_BALANCE_ROUNDS) } {
+      puts "clock_tree_post: $name at [format %.1f $arrival] ps, target [format %.1f $target] ps"
+      continue
+    }
+    set master [delay_for [expr { -$offset }] $delay_of $tolerance $fast_delay $slow_delay]
+    if { $offset < -$tolerance && $master ne "" } {
+      incr moves [delay_input $block $master [$buffer findITerm A]]
+    }
+  }
+  if { $moves == 0 && $round < $::env(CLOCK_BALANCE_ROUNDS) } {
+    set round [expr { $::env(CLOCK_BALANCE_ROUNDS) - 1 }]
+  }
+  detailed_placement
 }
 global_connect
 
