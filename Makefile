@@ -20,7 +20,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 SYNTH_DONT_USE ?= *_ASAP7_75t_SL
 
 work = build/flow/$(1)$(if $(VARIANT),-$(VARIANT))
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
          WORK_HOME=$(CURDIR)/$(call work,$(1)) \
          RESULTS_DIR=$(CURDIR)/$(call work,$(1))/results \

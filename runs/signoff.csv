@@ -16,18 +16,18 @@ babol_wme,setup_slack_ns,-0.054436
 babol_wme,synth_cells,83303
 babol_wme,timed_endpoints,73795
 babol_wme,wire_length_um,614648
-wme_edit,bench_cycles,7806
+wme_edit,bench_cycles,7141
 wme_edit,bench_latency_cycles,12
-wme_edit,bench_protected_beats_per_kcycle,640
-wme_edit,cell_area_um2,396.984
+wme_edit,bench_protected_beats_per_kcycle,705
+wme_edit,cell_area_um2,398.369
 wme_edit,core_area_um2,3023.75
 wme_edit,die_area_um2,3266.94
 wme_edit,excepted_endpoints,0
 wme_edit,exceptions,2
-wme_edit,hold_slack_ns,0.010372
+wme_edit,hold_slack_ns,0.012335
 wme_edit,period_ns,1
-wme_edit,power_mw,4.24636
-wme_edit,setup_slack_ns,0.064034
+wme_edit,power_mw,4.25497
+wme_edit,setup_slack_ns,0.063993
 wme_edit,synth_cells,2470
 wme_edit,timed_endpoints,3855
-wme_edit,wire_length_um,15141.2
+wme_edit,wire_length_um,15213.5
