@@ -130,10 +130,16 @@ power-sources:
 # The partition is placed and its views written from that placement; the
 # top then runs through global placement on them. Each level must pass its
 # constraint and supply checks and the floorplan check.
-ci-flow:
+.PHONY: ci-flow-edit ci-flow-top
+ci-flow: ci-flow-edit
+	$(MAKE) --no-print-directory ci-flow-top
+
+ci-flow-edit:
 	$(MAKE) --no-print-directory place LEVEL=wme_edit
 	$(MAKE) --no-print-directory -k ci-checks check-floorplan LEVEL=wme_edit CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=3_place
+
+ci-flow-top:
 	$(MAKE) --no-print-directory global-place LEVEL=babol_wme
 	$(MAKE) --no-print-directory -k ci-checks check-floorplan LEVEL=babol_wme CHECK_STAGE=3_3_place_gp
 
@@ -202,10 +208,15 @@ signoff-function: macro-views
 	signoff run signoff/babol_wme.toml --only lock,design,bench,mutants,coverage \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-signoff-early: macro-views
+.PHONY: signoff-early-edit signoff-early-top
+signoff-early: signoff-early-edit signoff-early-top
+
+signoff-early-edit: macro-views
 	signoff run signoff/wme_edit.toml \
 	  --early build/flow/wme_edit/results/3_place.odb \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/wme_edit.early
+
+signoff-early-top: macro-views
 	signoff run signoff/babol_wme.toml \
 	  --early build/flow/babol_wme/results/3_3_place_gp.odb \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/babol_wme.early
@@ -258,7 +269,17 @@ ci-function:
 	$(MAKE) --no-print-directory reset-sim
 	$(MAKE) --no-print-directory test-reset-sim
 
+# Once the partition is placed and its views written, its own checks run
+# beside the top's flow.
+.PHONY: ci-edit-tests ci-top
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory signoff-early
+	$(MAKE) --no-print-directory ci-flow-edit
+	$(MAKE) --no-print-directory -j2 ci-edit-tests ci-top
+
+ci-edit-tests:
+	$(MAKE) --no-print-directory signoff-early-edit
 	$(MAKE) --no-print-directory test-check-floorplan
+
+ci-top:
+	$(MAKE) --no-print-directory ci-flow-top
+	$(MAKE) --no-print-directory signoff-early-top

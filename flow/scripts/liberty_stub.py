@@ -5,8 +5,11 @@
 # ------------------------------------------------------------------------
 """Synthesis needs a hardened block's ports only. Its timing views change
 with every routed run, and synthesis would be redone each time if it read
-them, so this stub keeps the library header, bus types, the cell's area
-and each pin's direction, and writes the output only when it changes."""
+them, so this stub keeps the library header, bus types and each pin's
+direction, and writes the output only when it changes. The cell's area is
+left out as well: it is the block's cell area, which moves with every
+clock tree and repair of the block, and the top's floorplan takes the
+block's outline from its LEF."""
 
 import re
 import sys
@@ -19,7 +22,7 @@ KEPT_ATTRIBUTES = {
                 "pulling_resistance_unit"},
     "type": {"base_type", "data_type", "bit_width", "bit_from", "bit_to",
              "downto"},
-    "cell": {"area", "dont_use", "dont_touch"},
+    "cell": {"dont_use", "dont_touch"},
     "bus": {"bus_type", "direction"},
     "pin": {"direction", "clock"},
 }

@@ -1,0 +1,104 @@
+.. ------------------------------------------------------------------------
+.. clock_balance.rst
+.. Clock leaves split and balanced by delay after the tree
+.. ------------------------------------------------------------------------
+
+Clock trees balanced by delay
+=============================
+
+The first routed top (c2b7280) had clk register skew of 118 ps at SS, hclk
+skew of 100 ps, clock-pin slew of 295 ps on the gated lane-counter leaves,
+macro and partition clock pins 238 to 393 ps against registers at 353 to
+471 ps, and 5,284 hold buffers (runs/clock_tree.rst). The specification's
+section 8.1 now gives a budget of 50 ps register skew for clk and hclk at
+the top, a window of 50 ps early to 25 ps late for macro and partition
+clock pins, and 60 ps of slew at every pin of the tree; ``make
+clock-report`` fails where a level misses it.
+
+Causes
+------
+
+Read from the tree stage's log and from the arrivals per leaf and per
+clock gate (placement wires, slow corner):
+
+* The tree builder clusters the sinks of a clock net only above 200
+  sinks. The gated counter clocks (192 sinks each) got H-tree leaves of
+  up to 15 sinks wherever they lay, spread over up to 72 um, hence the
+  295 ps slew.
+* The builder matches levels, not delays. With its own clusters (up to 30
+  sinks over 50 um) the free registers alone spread over 62 ps, and the
+  leaf drivers of the register tree of run ctsA arrived from 404 to
+  465 ps while the level above them spread over 12 ps only: the spread is
+  in the last two levels' wires.
+* Its ``-balance_levels`` option is obsolete in this OpenROAD
+  (``CTS-0132``) and changed nothing.
+* The clock gates hang on a tree of their own, balanced against the
+  registers only coarsely: gated groups arrived from 371 to 448 ps.
+* Macro feeds chosen from the tree's arrivals alone arrived 10 to 65 ps
+  late (run ctsA): the wire from the tree to the macro's edge was not in
+  the choice.
+
+Fix
+---
+
+flow/scripts/clock_tree_post.tcl, after the tree and before timing repair:
+
+* A leaf whose sinks span more than ``CLOCK_LEAF_SPAN`` (30 um at the top)
+  is split along its longer side onto clones of its buffer, fed from the
+  same net, so every register keeps its number of levels.
+* Early leaves and clock gates get delay buffers ahead of their input
+  (BUFx4 LVT or BUFx2 RVT, the larger that does not overshoot, with the
+  delays measured on the leaves moved in the round before) until each is
+  within 8 ps of its clock's 98th-percentile leaf arrival, fixed in the
+  first round. A gate whose leaves are late on the whole takes its input
+  one level up.
+* Each macro and the partition gets a buffer beside its clock pin, fed
+  60 ps early from the free tree above its nearest register and delayed
+  in the same rounds to 20 ps (SRAMs) or the partition's insertion delay
+  (115 ps) before the target.
+* The top builds its tree with clusters of 12 sinks over 25 um.
+
+Two balancing schemes failed before this one (run ctsB, on the placement
+of run ctsA):
+
+======================================================  ==============================  ==============================
+Scheme                                                  clk leaves, round 0             after two rounds
+======================================================  ==============================  ==============================
+Late leaves one level up, early ones delayed, median    371.1 to 446.4 ps               359.6 to 520.4 ps
+Delays only, 90th percentile taken afresh each round    371.1 to 446.4 ps (target 423)  393.6 to 468.5 ps (target 440)
+Delays only, target fixed, measured delays (kept)       371.1 to 446.4 ps (target 436)  416.6 to 457.3 ps
+======================================================  ==============================  ==============================
+
+A move up loaded the net above and slowed the leaves beside it, and a
+target taken afresh rose with every delay. A leaf that also drove tree
+buffers carried its subtree with its delay, so such nets are left alone.
+
+Results
+-------
+
+Figures at the tree stage, slow corner, placement wires, with a leaf's
+arrival the mean over its registers (tree stage logs; the ctsA leaf figures
+are round 0 of run ctsB, which rebuilt the same tree on the same
+placement):
+
+================================  ======================  ======================
+Figure                            ctsA (builder only)     Closure run (balanced)
+================================  ======================  ======================
+clk leaf arrival                  371.1 to 446.4 ps       438.6 to 472.6 ps
+hclk leaf arrival                 175.2 to 231.8 ps       272.8 to 287.1 ps
+Macro clock pins                  306 to 486 ps           418.7 to 462.9 ps
+Partition clock pin               not measured            332.7 ps (target 341.7)
+Delay buffers                     0                       about 390
+Setup after the tree's repair     +31.3 ps                +30.2 ps
+Hold buffers from the tree stage  2,813                   4,805
+================================  ======================  ======================
+
+The hold buffers did not fall. In the closure run 343 of the 353 rows of
+the hold repair's log name a scan input (SI) as the worst endpoint: the
+shift links between neighbouring flops have almost no wire, and the
+flow's hold margin of 15 ps plus the 8 ps hold uncertainty ask more of
+them than a flop's clock-to-output at FF gives. Cutting that count needs a
+smaller margin on the shift links or a chain order that follows the
+leaves; neither was tried in this run, and the count stays open.
+
+The routed figures of ``make clock-report`` are in runs/closure_top.rst.
