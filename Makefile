@@ -119,7 +119,8 @@ $(PARTITION_VIEWS)/wme_edit_typical.lib: build/flow/wme_edit/results/$(ABSTRACT_
 	  cmp -s $(PARTITION_VIEWS)/written/$$view $(PARTITION_VIEWS)/$$view || \
 	    cp $(PARTITION_VIEWS)/written/$$view $(PARTITION_VIEWS)/$$view; \
 	done
-	python3 flow/scripts/liberty_stub.py $(PARTITION_VIEWS)/wme_edit_slow.lib $(PARTITION_VIEWS)/wme_edit_pins.lib
+	python3 flow/scripts/liberty_stub.py $(PARTITION_VIEWS)/wme_edit_slow.lib $(PARTITION_VIEWS)/wme_edit.lef \
+	  $(PARTITION_VIEWS)/wme_edit_pins.lib
 	touch $@
 
 power-sources:
@@ -237,14 +238,29 @@ signoff:
 	signoff run signoff/babol_wme.toml -j $(SIGNOFF_JOBS) --out build/signoff/babol_wme
 	$(MAKE) --no-print-directory project-checks
 
-# Drop maps from the sign-off runs' voltage files: VDD at the top, and
-# VDD_WM in the partition, whose cells are the rail's only loads
+# Drop maps from the sign-off runs' voltage files: VDD, VSS and VDD_WM at
+# the top (bumps to the partition's pins), and VDD_WM and VSS inside the
+# partition. Each map is scaled to its level's share of the limit.
 .PHONY: ir-maps
 ir-maps:
-	python3 flow/scripts/ir_map.py build/signoff/wme_edit/ir/VDD_WM.voltage.csv runs/ir_wme_edit_VDD_WM.png \
-	  --supply 0.7 --limit-pct 0.3 --zoom 5
 	python3 flow/scripts/ir_map.py build/signoff/babol_wme/ir/VDD.voltage.csv runs/ir_babol_wme_VDD.png \
 	  --supply 0.7 --limit-pct 2.1 --zoom 2
+	python3 flow/scripts/ir_map.py build/signoff/babol_wme/ir/VSS.voltage.csv runs/ir_babol_wme_VSS.png \
+	  --supply 0 --limit-pct 2.1 --zoom 2
+	python3 flow/scripts/ir_map.py build/signoff/babol_wme/ir/VDD_WM.voltage.csv runs/ir_babol_wme_VDD_WM.png \
+	  --supply 0.7 --limit-pct 2.1 --zoom 2
+	python3 flow/scripts/ir_map.py build/signoff/wme_edit/ir/VDD_WM.voltage.csv runs/ir_wme_edit_VDD_WM.png \
+	  --supply 0.7 --limit-pct 0.3 --zoom 5
+	python3 flow/scripts/ir_map.py build/signoff/wme_edit/ir/VSS.voltage.csv runs/ir_wme_edit_VSS.png \
+	  --supply 0 --limit-pct 0.3 --zoom 5
+
+# Pictures of both final layouts for the README and the run records
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=build/flow/wme_edit/results/6_final.odb \
+	  PICTURE_PNG=runs/wme_edit_final.png $(OPENROAD) flow/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=build/flow/babol_wme-eco/results/6_final.odb \
+	  PICTURE_PNG=runs/babol_wme_final.png $(OPENROAD) flow/scripts/save_picture.tcl
 
 project-checks:
 	$(MAKE) --no-print-directory -k check-floorplan LEVEL=wme_edit CHECK_STAGE=3_place

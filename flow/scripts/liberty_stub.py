@@ -5,11 +5,11 @@
 # ------------------------------------------------------------------------
 """Synthesis needs a hardened block's ports only. Its timing views change
 with every routed run, and synthesis would be redone each time if it read
-them, so this stub keeps the library header, bus types and each pin's
-direction, and writes the output only when it changes. The cell's area is
-left out as well: it is the block's cell area, which moves with every
-clock tree and repair of the block, and the top's floorplan takes the
-block's outline from its LEF."""
+them, so this stub keeps the library header, bus types, the cell's area
+and each pin's direction, and writes the output only when it changes. The
+area is the block's outline from its LEF: the timing view's area is the
+block's cell area, which moves with every clock tree and repair of the
+block, while synthesis needs it only as the block's cost."""
 
 import re
 import sys
@@ -22,7 +22,7 @@ KEPT_ATTRIBUTES = {
                 "pulling_resistance_unit"},
     "type": {"base_type", "data_type", "bit_width", "bit_from", "bit_to",
              "downto"},
-    "cell": {"dont_use", "dont_touch"},
+    "cell": {"area", "dont_use", "dont_touch"},
     "bus": {"bus_type", "direction"},
     "pin": {"direction", "clock"},
 }
@@ -60,9 +60,20 @@ def stub(text):
     return "\n".join(lines) + "\n"
 
 
+def outline_area(lef):
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef, re.MULTILINE)
+    if not size:
+        raise SystemExit("liberty_stub: no SIZE in the LEF")
+    return float(size.group(1)) * float(size.group(2))
+
+
 def main():
-    source, target = Path(sys.argv[1]), Path(sys.argv[2])
+    source, lef, target = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
     text = stub(source.read_text())
+    area = outline_area(lef.read_text())
+    text, count = re.subn(r"^(\s*area\s*:\s*)[\d.]+", rf"\g<1>{area:.3f}", text, count=1, flags=re.MULTILINE)
+    if count != 1:
+        raise SystemExit(f"liberty_stub: no cell area in {source}")
     if "cell" not in text or "pin" not in text:
         raise SystemExit(f"liberty_stub: no cell or pin in {source}")
     if target.exists() and target.read_text() == text:
