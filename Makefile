@@ -74,6 +74,10 @@ ECO_RESULTS = $(CURDIR)/build/flow/babol_wme-eco/results
 .PHONY: eco eco-vt eco-finish
 eco-vt:
 	$(call run,babol_wme,eco_vt) ECO_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory eco-apply-only
+
+.PHONY: eco-apply-only
+eco-apply-only:
 	$(call run,babol_wme,eco_apply) ECO_RESULTS=$(ECO_RESULTS)
 	$(MAKE) --no-print-directory eco-finish VARIANT=eco
 

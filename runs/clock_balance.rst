@@ -93,12 +93,16 @@ Setup after the tree's repair     +31.3 ps                +30.2 ps
 Hold buffers from the tree stage  2,813                   4,805
 ================================  ======================  ======================
 
-The hold buffers did not fall. In the closure run 343 of the 353 rows of
-the hold repair's log name a scan input (SI) as the worst endpoint: the
-shift links between neighbouring flops have almost no wire, and the
-flow's hold margin of 15 ps plus the 8 ps hold uncertainty ask more of
-them than a flop's clock-to-output at FF gives. Cutting that count needs a
-smaller margin on the shift links or a chain order that follows the
-leaves; neither was tried in this run, and the count stays open.
+The hold buffers did not fall. The globally routed database of the
+closure run holds 6,437 of them against 5,825 in the first run's final
+database; 2,368 of the 3,975 pins that their chains end on are scan inputs
+(SI), and 343 of the 353 rows of the tree stage's hold repair log name a
+scan input as the worst endpoint. The shift links between neighbouring
+flops have almost no wire, and the flow's hold margin of 15 ps plus the
+8 ps hold uncertainty ask more of them than a flop's clock-to-output at FF
+gives, whatever the skew. Cutting that count needs a smaller margin on
+the shift links or a chain order that follows the leaves; neither was
+tried, and the count stays open (signoff/pending has no row for it, since
+no check of the command judges it).
 
 The routed figures of ``make clock-report`` are in runs/closure_top.rst.

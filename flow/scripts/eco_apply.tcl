@@ -24,7 +24,8 @@ set wires_before [wire_count $block]
 set swaps [open $output/swaps.txt]
 set count 0
 while { [gets $swaps line] >= 0 } {
-  lassign $line name master_name
+  # Split on the space, not as a Tcl list: names carry escaped brackets
+  lassign [split [string trim $line] " "] name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if { $inst eq "NULL" || $master eq "NULL" } {

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # swap crashes in its callback. No net is routed again.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -sequence vt_swap -skip_pin_swap -match_cell_footprint -setup_margin 5 -repair_tns 100 -verbose
 
 # A few flavors differ in width; those swaps are taken back, since the
 # wiring must stay as it is, and the repair runs again around them
@@ -66,53 +66,15 @@ for { set round 1 } { $round <= 3 } { incr round } {
   foreach inst $reverted {
     set_dont_touch [get_cells [$inst getName]]
   }
-  repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -match_cell_footprint -setup_margin 5 -repair_tns 100
 }
 report_worst_slack -max
 
 # ------------------------------------------------------------------- hold
-# A hold miss gets slower flavors along its data path, one cell at a time,
-# as long as setup through that cell stays met
-proc slower_flavor { name } {
-  if { [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] } {
-    return $slower
-  }
-  if { [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] } {
-    return $slower
-  }
-  return ""
-}
-
-foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { [get_property $pin direction] ne "output" } {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm eq "NULL" } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] isSequential] } {
-      continue
-    }
-    set slower [slower_flavor [[$inst getMaster] getName]]
-    if { $slower eq "" } {
-      continue
-    }
-    set original [[$inst getMaster] getName]
-    set setup_before [get_property $pin slack_max]
-    $inst swapMaster [[ord::get_db] findMaster $slower]
-    set setup_after [get_property $pin slack_max]
-    if { $setup_after < 5 } {
-      $inst swapMaster [[ord::get_db] findMaster $original]
-      continue
-    }
-    puts "eco_vt: [$inst getName] $original to $slower, setup through it $setup_before to $setup_after ps"
-    break
-  }
-}
+# Hold is not repaired here. Slower flavors along a failing path moved the
+# worst hold miss of the closure run by a few ps where it was 107 ps, and
+# the sixth or seventh swap after a timing query crashed in swapMaster
+# (signal 11), so the misses are left to a stage that adds delay cells.
 
 # ------------------------------------------------------------------ check
 set after [footprints $block]
