@@ -242,17 +242,16 @@ signoff:
 	signoff run signoff/babol_wme.toml -j $(SIGNOFF_JOBS) --out build/signoff/babol_wme
 	$(MAKE) --no-print-directory project-checks
 
-# Drop maps from the sign-off runs' voltage files: VDD, VSS and VDD_WM at
-# the top (bumps to the partition's pins), and VDD_WM and VSS inside the
-# partition. Each map is scaled to its level's share of the limit.
+# Drop maps from the sign-off runs' voltage files: VDD and VSS at the top,
+# and VDD_WM and VSS inside the partition. At the top VDD_WM has a single
+# load, the partition's pin, so its figure stands in the run record, not
+# on a map. Each map is scaled to its level's share of the limit.
 .PHONY: ir-maps
 ir-maps:
 	python3 flow/scripts/ir_map.py build/signoff/babol_wme/ir/VDD.voltage.csv runs/ir_babol_wme_VDD.png \
 	  --supply 0.7 --limit-pct 2.1 --zoom 2
 	python3 flow/scripts/ir_map.py build/signoff/babol_wme/ir/VSS.voltage.csv runs/ir_babol_wme_VSS.png \
 	  --supply 0 --limit-pct 2.1 --zoom 2
-	python3 flow/scripts/ir_map.py build/signoff/babol_wme/ir/VDD_WM.voltage.csv runs/ir_babol_wme_VDD_WM.png \
-	  --supply 0.7 --limit-pct 2.1 --zoom 2
 	python3 flow/scripts/ir_map.py build/signoff/wme_edit/ir/VDD_WM.voltage.csv runs/ir_wme_edit_VDD_WM.png \
 	  --supply 0.7 --limit-pct 0.3 --zoom 5
 	python3 flow/scripts/ir_map.py build/signoff/wme_edit/ir/VSS.voltage.csv runs/ir_wme_edit_VSS.png \

@@ -23,7 +23,8 @@ each figure in these notes names the run that gave it (section 10).
 ---------
 
 The pins are placed by interface, as listed below. The block is
-235.602 um wide and 148.23 um high (the top's LEF view, section 9).
+235.548 um wide and 148.23 um high (the top's LEF view of run
+``top-closure``, section 9).
 
 ============================  =====================================================  ===============================================
 Interface                     Ports                                                  Edge
@@ -106,8 +107,8 @@ hclk   2.5 ns                10 ns                      75 ps              8 ps
 The clock tree budgets (register skew, macro and partition clock pins,
 slew) are given in the Specification, section 8.1. The clocks are
 propagated in the SDC views. The Liberty views of the partition carry its
-insertion delay, which was 125.5 ps with 10.8 ps of skew in run
-``edit-final`` (runs/runs.csv).
+insertion delay, which was 136.4 ps on average with 12.1 ps of skew at SS
+in run ``edit-closure`` (runs/reports/clock_report_wme_edit.txt).
 
 4. Supply
 =========
@@ -126,7 +127,8 @@ the sites of this rule, through the points in
 -----------------
 
 The partition is placed at x = 168.96 to 221.34 um and y = 48.96 to
-111.33 um in the top's routed database of run ``top-final``. Its outline
+111.33 um in the top's routed database of run ``top-final`` (the first
+whole run; the floorplan script places it the same way in every run). Its outline
 holds the two sites of column i = 4 below, which the package assigns to
 VDD_WM.
 
@@ -157,9 +159,11 @@ of the last runs are listed below.
 ============================  =======  ========  ==============
 Rail and level                Limit    Measured  Run
 ============================  =======  ========  ==============
-VDD, top                      2.1%     1.69%     ``top-final``
-VDD_WM, top to the pins       2.1%     0.40%     ``top-final``
-VDD_WM, inside the partition  0.3%     0.275%    ``edit-final``
+VDD, top                      2.1%     1.82%     ``top-closure``
+VSS, top                      2.1%     1.07%     ``top-closure``
+VDD_WM, top to the pins       2.1%     0.40%     ``top-closure``
+VDD_WM, inside the partition  0.3%     0.275%    ``edit-closure``
+VSS, inside the partition     0.3%     0.11%     ``edit-closure``
 ============================  =======  ========  ==============
 
 5. Power-down and power-up
@@ -324,7 +328,7 @@ Netlist    ``LEVEL.v``                      the flow's ``6_final.v``, copied
 SPEF       ``LEVEL.spef``                   the flow's ``6_final.spef``, copied
 SDC        ``MODE.sdc`` for each mode       ``flow/scripts/write_views_sdc.tcl``, one session a mode,
                                             written back by the timer
-UPF        none yet                         the repository holds no UPF
+UPF        ``babol_wme.upf``                ``constraints/babol_wme.upf``, copied (UPF 2.1)
 =========  ===============================  ==========================================================
 
 Each corner gets a session of its own, because with several corners loaded the
@@ -348,13 +352,9 @@ timer from the mode files, so the sourced clock, port and crossing files
 are expanded, and each port delay names its reference register clock pin.
 They keep the driving cells and loads of section 2.2.
 
-``make views`` fails when any view is missing or empty. It was run on the
-final databases of runs ``edit-final`` and ``top-final``
-(``make -j2 views VIEWS_OUT=build/handoff_try
-TOP_RESULTS=build/flow/babol_wme/results``) and took 227 s in 13 sessions.
-Every view above was written, and the run failed on the missing UPF. The
-partition's Liberty and LEF views from that run are the same as those that
-``make abstract ABSTRACT_STAGE=6_final`` gave the top's flow.
+``make views`` fails when any view is missing or empty. On the final
+databases of runs ``edit-closure`` and ``top-closure`` (the top from its
+ECO folder) it wrote every view above and passed.
 
 10. Estimates
 =============
@@ -368,18 +368,18 @@ therefore estimates in that respect.
 =================================  ===========================  ========================  ==========================
 Figure                             Value                        Run                       Rests on
 =================================  ===========================  ========================  ==========================
-Partition setup and hold slack     +64.0 ps, +10.4 ps           ``edit-final``            typical-only SRAM views
-Top setup and hold slack           -54.4 ps, -2.6 ps            ``top-final``             typical-only SRAM views,
+Partition setup and hold slack     +64.0 ps, +12.3 ps           ``edit-closure``          typical-only SRAM views
+Top setup and hold slack           -30.4 ps, -107.3 ps          ``top-closure``           typical-only SRAM views,
                                                                                           partition abstract
-Slack across ``u_edit``, flat      +189.3 ps setup,             ``make flat-timing``      typical-only SRAM views
-                                   +40.7 ps hold                (``signoff/pending``)
-Partition power                    4.25 mW                      ``edit-final``            SRAM power at the
+Slack across ``u_edit``, flat      +203.0 ps setup,             ``make flat-timing``      typical-only SRAM views
+                                   +33.3 ps hold                (``signoff/pending``)
+Partition power                    4.26 mW                      ``edit-closure``          SRAM power at the
                                                                                           Specification's figure
-Top power                          38.9 mW                      ``top-final``             SRAM power at the
+Top power                          40.97 mW                     ``top-closure``           SRAM power at the
                                                                                           Specification's figure,
                                                                                           partition abstract
-Static drop, both rails            section 4.2                  ``top-final``,            the power figures above
-                                                                ``edit-final``
+Static drop, both rails            section 4.2                  ``top-closure``,          the power figures above
+                                                                ``edit-closure``
 Liberty views of both levels       section 9                    ``make views``            typical-only SRAM views,
                                                                                           and the top's on
                                                                                           the partition's views

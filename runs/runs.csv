@@ -9,3 +9,7 @@ top-timing-gp,ee63ff3,babol_wme,3_3_place_gp,0.000,0.000,-0.006,n/a,n/a,9690.5,7
 top-place,ee63ff3,babol_wme,3_place,-0.019,-0.320,-0.000,n/a,n/a,9706.2,77257,"placed (global, resize, detailed) at the slow corner, ideal clock, 5 % derates, 30 ps uncertainty; worst path cold_ready_q to a lane's round key (runs/babol_wme_place_worst_path.txt); SLVT 0 %; 7745 scan flops; make place LEVEL=babol_wme"
 edit-final,d1edd39,wme_edit,6_final,0.064,0.000,0.010,0,0,397.0,2803,"routed to GDS and signed off (SIGNOFF PASS, signoff run --record); clock skew 10.8 ps, latency 125.5 ps; IR 0.275 % (limit 0.3); 4.25 mW; M5 straps at 1.35 um; make finish LEVEL=wme_edit NUM_CORES=4"
 top-final,c2b7280,babol_wme,6_final,-0.054,-2.338,-0.003,0,0,10435.2,84861,"routed to GDS, first whole sign-off run (SIGNOFF FAIL: slack, clocks, electrical, rtl, structure, crossings; goals open); IR 1.69 % VDD, 0.40 % VDD_WM; 38.9 mW; 5,284 hold buffers from the tree stage; make finish LEVEL=babol_wme"
+cts-a,78a13be,babol_wme,4_1_cts,0.031,0.000,0.011,n/a,n/a,n/a,n/a,"tree stage with leaf split and macro feeds chosen by the tree's arrivals, RTL of fc5dc7f; clk leaves 371.1 to 446.4 ps, macro pins 306 to 486 ps at SS with placement wires; 2,813 hold buffers; stopped at global route to rebuild with the review fixes; make global-route VARIANT=ctsA"
+cts-b,ecfaea9,babol_wme,4_1_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"balancing schemes tried on the placement of cts-a: moves up the tree diverged (359.6 to 520.4 ps), a target taken afresh each round chased the delays, a fixed target with measured delays converged (416.6 to 457.3 ps); runs/clock_balance.rst; do-4_1_cts in build/flow/babol_wme-ctsB"
+edit-closure,41bc031,wme_edit,6_final,0.064,0.000,0.012,0,0,398.4,2470,"rebuilt with the balanced clock hook; SIGNOFF PASS, also with --release (runs/reports/wme_edit_signoff.txt); IR 0.275 % VDD_WM; 4.26 mW; make finish LEVEL=wme_edit"
+top-closure,d56f1ee,babol_wme,6_final,-0.030,-0.081,-0.107,0,0,10522,83055,"RTL 380a4d8, tree hook ecfaea9, routed then threshold-swap ECO (188 swaps); SIGNOFF FAIL: slack (-30.4 ps SS, -107.3 ps hold FF), clocks (173.6 ps pin slew at TT), electrical (157 pins over 320 ps); rtl, equiv, gatesim, crossings, lvs, drc, IR (VDD 1.82 %, VSS 1.07 %, VDD_WM 0.40 %) pass; 40.97 mW; 705 beats a kcycle; die 34,915 um2; runs/closure_top.rst"
