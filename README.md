@@ -87,7 +87,6 @@ Open, each in `signoff/pending` with its figure:
 - The power-cycle simulation fails on the closure run's netlists with
   unknown data from beat 82 of its first sample; sign-off's gatesim passes
   on the same netlist, and the cause was not found.
-- A clean `.ci/run` took 21.5 minutes against the 20 aimed at (below).
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on the final databases.
@@ -127,11 +126,11 @@ fail on a pin moved to the wrong edge (`make test-check-floorplan`).
 
 ## Use
 
-A clean `.ci/run` with an empty HOME took 21.5 minutes (commit 41bc031,
-with a routing run sharing the machine), against 30 before and the 20
-aimed at; the bench with its mutants now runs beside the flow, and since
-then the partition's own checks beside the top's flow as well. The flow of
-the top, from synthesis to global placement, is most of it.
+A clean `.ci/run` with an empty HOME took 17.5 minutes (1,051 s, commit
+e1daa00, on an otherwise idle machine), against 30 before: the bench with
+its mutants and coverage runs beside the flow, and the partition's own
+checks beside the top's flow. The top's flow from synthesis to global
+placement is most of it.
 
 | Command | What it does |
 |---|---|
