@@ -67,6 +67,7 @@ Closed in this round:
   without an arrival were a timer artefact, not a scan defect).
 - The routed top is repaired by threshold swaps on a fresh copy of its
   database, with every wire kept, inside `make signoff`.
+- A clean `.ci/run` takes 17.5 minutes, under the 20 aimed at.
 - `make views` writes the hand-off views; the UPF is in `constraints/`;
   the integration notes are in `doc/integration.rst`; the power-cycle
   simulation reloads the tables over AHB and fails when a reload is
