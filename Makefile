@@ -66,9 +66,11 @@ finish: synth
 
 # Repair of the routed top, then its final report and GDS in their own
 # folder (build/flow/babol_wme-eco), which sign-off and the project's
-# checks read. eco-vt, part of make signoff, swaps thresholds only and
-# keeps every wire. eco, which adds cells and routes again, is not used:
-# its routing stopped on a pin without access point (runs/signoff_first.rst).
+# checks read. eco, part of make signoff, repairs slew, setup and hold
+# with the routed wires' extraction, adds and moves cells, and routes the
+# nets it touched and their neighbours' again (flow/scripts/eco_repair.tcl).
+# eco-vt swaps thresholds only and keeps every wire; it is kept for a
+# repair that needs no new cell.
 ECO_RESULTS = $(CURDIR)/build/flow/babol_wme-eco/results
 
 .PHONY: eco eco-vt eco-finish
@@ -235,7 +237,7 @@ signoff:
 	$(MAKE) --no-print-directory finish LEVEL=wme_edit
 	$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=6_final
 	$(MAKE) --no-print-directory finish LEVEL=babol_wme
-	$(MAKE) --no-print-directory eco-vt
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory macro-views
 	signoff run signoff/wme_edit.toml -j $(SIGNOFF_JOBS) --out build/signoff/wme_edit

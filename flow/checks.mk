@@ -118,7 +118,9 @@ test-slvt-share:
 # ---------------------------------------------------------- clock report
 # One openroad session for each level, mode and corner. A % in a path
 # stands for the level; CLOCK_SPEF = estimate takes the wires from
-# placement.
+# placement, and CLOCK_SPEF = global_route from the guides of a globally
+# routed database (CLOCK_ODB = build/flow/%/results/5_1_grt.odb), so that
+# a tree is judged before detailed routing.
 CLOCK_OUT        ?= build/clock_report
 CLOCK_LEVELS     ?= babol_wme wme_edit
 CLOCK_CORNERS    ?= SS FF

@@ -63,11 +63,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # With the builder's own clusters (up to 30 sinks over 50 um) the free
 # registers of the first run spread over 62 ps and hclk over 100 ps at SS,
 # much of it in the leaf wires on the lower layers, so clusters are kept
-# small. The leaves are balanced by delay after the tree.
+# small. The leaves are balanced by delay after the tree. A leaf over
+# CLOCK_LEAF_SPAN is split onto clones below its own buffer
+# (CLOCK_SPLIT_FEED = leaf): clones fed from the net above took 200 ps
+# on that net's routed wire (closure run).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 \
-                  -sink_clustering_max_diameter 25 \
+                  -sink_clustering_max_diameter 20 \
                   -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr half
-export CLOCK_LEAF_SPAN = 30
+export CLOCK_LEAF_SPAN  = 30
+export CLOCK_SPLIT_FEED = leaf
+# The feeds of the macro clock pins took 76 to 111 ps from their tree net
+# to the pin at this level (tree stage, slow corner, placement wires), so
+# they start 120 ps early and are delayed up to their target.
+export CLOCK_MACRO_HEADROOM = 120
 
 # ------------------------------------------------------------------- repair
 # Setup lost 35 ps from the tree's repair to the routed database in the
@@ -76,6 +84,14 @@ export CLOCK_LEAF_SPAN = 30
 export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
+
+# ------------------------------------------------------------------ ECO
+# After routing, a clock net whose register clock pins see over
+# ECO_CLOCK_SLEW ps at the slow corner is cut into groups of at most
+# ECO_CLOCK_GROUP um, each behind a buffer of its own (eco_repair.tcl).
+# The sign-off limit is 60 ps at the typical corner, which is faster.
+export ECO_CLOCK_SLEW  = 60
+export ECO_CLOCK_GROUP = 20
 
 include $(PROJECT_ROOT)/flow/stages.mk
 

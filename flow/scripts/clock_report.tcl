@@ -28,7 +28,7 @@ foreach value [concat [dict values $skew_budget] $window $slew_limit] {
 }
 
 set inputs [list $::env(CLOCK_ODB) $::env(CLOCK_SDC) {*}$::env(CLOCK_BLOCK_LIBS)]
-if { $::env(CLOCK_SPEF) ne "estimate" } {
+if { $::env(CLOCK_SPEF) ni {estimate global_route} } {
   lappend inputs $::env(CLOCK_SPEF)
 }
 foreach file $inputs {
@@ -63,6 +63,15 @@ if { $::env(CLOCK_SPEF) eq "estimate" } {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
+} elseif { $::env(CLOCK_SPEF) eq "global_route" } {
+  # A globally routed database: the wires of its route guides, so that a
+  # tree is judged before detailed routing
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if { ![grt::have_routes] } {
+    fail "$::env(CLOCK_ODB) holds no global routes"
+  }
+  estimate_parasitics -global_routing
+  set parasitics "estimated from global routing"
 } else {
   read_spef $::env(CLOCK_SPEF)
   set parasitics $::env(CLOCK_SPEF)

@@ -15,6 +15,11 @@ set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 # than CLOCK_LEAF_SPAN is therefore split along its longer side into
 # clusters of that span at most, each on a clone of the leaf buffer fed
 # from the same net, so that every register keeps its number of levels.
+# With CLOCK_SPLIT_FEED = leaf the clones hang on the leaf buffer's own
+# output instead, one level deeper: at the top, clones fed from the net
+# above spread that net over up to 100 um, and its routed wire took
+# 200 ps (closure run). The registers that the leaf keeps then get a
+# buffer of their own below, so every group has the same depth.
 set leaf_span [expr { int($::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron]) }]
 
 proc leaf_sinks { net } {
@@ -90,7 +95,11 @@ foreach { net driver sinks } $leaves {
   set groups [expr { int(ceil(double($span) / $leaf_span)) }]
   set size [expr { int(ceil(double([llength $ordered]) / $groups)) }]
 
-  set input [[[$driver getInst] findITerm A] getNet]
+  if { [info exists ::env(CLOCK_SPLIT_FEED)] && $::env(CLOCK_SPLIT_FEED) eq "leaf" } {
+    set input $net
+  } else {
+    set input [[[$driver getInst] findITerm A] getNet]
+  }
   for { set group 1 } { $group < $groups } { incr group } {
     set members [lrange $ordered [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
     if { [llength $members] == 0 } {
@@ -116,8 +125,12 @@ foreach { net driver sinks } $leaves {
     incr clones
   }
 
-  # The original buffer moves to the centre of the sinks it keeps
+  # The original buffer moves to the centre of the sinks it keeps, or of
+  # all its sinks where it feeds the clones
   set kept [lrange $ordered 0 [expr { $size - 1 }]]
+  if { $input eq $net } {
+    set kept $ordered
+  }
   set sum_x 0
   set sum_y 0
   foreach member $kept {

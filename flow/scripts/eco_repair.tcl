@@ -43,8 +43,10 @@ foreach net [$block getNets] {
   dict set signatures [$net getName] [net_signature $net]
 }
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------- repair
@@ -92,13 +94,98 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-# Leaves of the gated lane clocks spread over up to 72 um, and their
-# clock pins reached 293 ps of slew at the typical corner against 60
-# (first top sign-off run): long clock wires get buffers first.
-repair_clock_nets -max_wire_length 30
-repair_design
+# ------------------------------------------------------------ clock leaves
+# A clock net whose register or macro clock pins see more than
+# ECO_CLOCK_SLEW (ps, slow corner, routed wires) has its sinks cut into
+# groups of at most ECO_CLOCK_GROUP um, each behind a BUFx12 of its own at
+# the group's centre and fed from the net. The limit is 60 ps at the
+# typical corner; at global route of the second closure run ten leaves,
+# up to 76 um long, still reached 104 to 151 ps at SS.
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set slew_limit [expr { $::env(ECO_CLOCK_SLEW) * 1e-12 }]
+set group_span [expr { int($::env(ECO_CLOCK_GROUP) * [$block getDbUnitsPerMicron]) }]
+
+proc sink_place { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $iterm $x $y]
+}
+
+# Halves along the longer side until each group spans group_span at most
+proc cut_groups { sinks span } {
+  if { [llength $sinks] <= 1 } {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { max($width, $height) <= $span } {
+    return [list $sinks]
+  }
+  set ordered [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
+  set half [expr { [llength $ordered] / 2 }]
+  return [concat [cut_groups [lrange $ordered 0 [expr { $half - 1 }]] $span] \
+                 [cut_groups [lrange $ordered $half end] $span]]
+}
+
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" && $slew > $slew_limit } {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set slow_nets [$net getName] $net
+  }
+}
+set leaf_buffers 0
+set short 0
+dict for { name net } $slow_nets {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isSequential]
+                                    || [[[$iterm getInst] getMaster] isBlock]) } {
+      lappend sinks [sink_place $iterm]
+    }
+  }
+  set groups [cut_groups $sinks $group_span]
+  if { [llength $groups] < 2 } {
+    incr short
+    continue
+  }
+  foreach group $groups {
+    set leaf [odb::dbInst_create $block $clock_buffer clkbuf_eco_$leaf_buffers]
+    set leaf_net [odb::dbNet_create $block clknet_eco_$leaf_buffers]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $leaf setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    $leaf setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+}
+puts "eco_repair: [dict size $slow_nets] clock nets over [set ::env(ECO_CLOCK_SLEW)] ps, $short of them\
+  within [set ::env(ECO_CLOCK_GROUP)] um and left as they are; $leaf_buffers leaf buffers added"
+global_connect
+# Slew and capacitance with the routed wires, 10 % short of the limits
+# for the new wires; then setup and hold at both corners.
+repair_design -slew_margin 10 -cap_margin 10
+report_worst_slack -max
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 12 -verbose
+report_worst_slack -max
+repair_timing -hold -hold_margin 8 -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 # Unchanged cells stay where they are; only new and resized ones move
 set locked {}
@@ -120,7 +207,23 @@ check_placement -verbose
 global_connect
 
 # -------------------------------------------------------------- rerouting
-# Nets whose pins changed or moved lose their wires and are routed again
+# Nets whose pins changed or moved lose their wires and are routed again.
+# So do the nets of every cell that abuts a new, resized or moved cell in
+# its row: a new cell beside a routed one can take the access point of
+# the old cell's pin, and the router then stopped on that pin (DRT-1231,
+# first top run) although its net was not touched.
+proc destroy_wire { net } {
+  if { [$net getSigType] in {POWER GROUND} } {
+    return 0
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" && $wire ne "" } {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
 set changed 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
@@ -130,16 +233,111 @@ foreach net [$block getNets] {
   if { [dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net] } {
     continue
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
+  destroy_wire $net
   incr changed
 }
-puts "eco_repair: $changed nets to route again"
+puts "eco_repair: $changed nets whose pins changed or moved"
+
+# Cells binned by row and by 2 um of x
+proc touched_cells { block masters places } {
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+         || [dict get $places $name] ne [$inst getLocation] } {
+      lappend touched $inst
+    }
+  }
+  return $touched
+}
+
+proc neighbour_nets { block touched reach rows } {
+  set bin 2000
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for { set x [expr { [$box xMin] / $bin }] } { $x <= [$box xMax] / $bin } { incr x } {
+      dict lappend bins [$box yMin],$x $inst
+    }
+  }
+  set height [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set height [$height getHeight]
+  set nets [dict create]
+  foreach inst $touched {
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $reach }]
+    set x1 [expr { [$box xMax] + $reach }]
+    for { set row -$rows } { $row <= $rows } { incr row } {
+      set y [expr { [$box yMin] + $row * $height }]
+      for { set x [expr { $x0 / $bin }] } { $x <= $x1 / $bin } { incr x } {
+        if { ![dict exists $bins $y,$x] } {
+          continue
+        }
+        foreach other [dict get $bins $y,$x] {
+          set other_box [$other getBBox]
+          if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 } {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if { $net ne "NULL" && $net ne "" } {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set touched [touched_cells $block $masters $places]
+set neighbours 0
+foreach net [neighbour_nets $block $touched 300 0] {
+  incr neighbours [destroy_wire $net]
+}
+puts "eco_repair: [llength $touched] new, resized or moved cells; $neighbours more nets of their neighbours"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The flow's own router settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+foreach { variable flag } {
+  OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+  VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer REPAIR_PDN_VIA_LAYER -repair_pdn_vias
+  DETAILED_ROUTE_END_ITERATION -droute_end_iter
+} {
+  if { [info exists ::env($variable)] && $::env($variable) ne "" } {
+    lappend route_args $flag $::env($variable)
+  }
+}
+
+# A pin left without access point stops the router (DRT-1231). Each retry
+# frees the nets of a wider neighbourhood, up to three rows and 3 um on
+# each side; a third stop ends the stage.
+set attempt 0
+foreach { reach rows } {0 0 1000 1 3000 3} {
+  if { $attempt > 0 } {
+    set freed 0
+    foreach net [neighbour_nets $block $touched $reach $rows] {
+      incr freed [destroy_wire $net]
+    }
+    puts "eco_repair: router stopped ($route_error), $freed more nets within $rows rows and [expr { $reach / 1000.0 }] um freed"
+  }
+  incr attempt
+  if { ![catch { detailed_route {*}$route_args } route_error] } {
+    set route_error ""
+    break
+  }
+}
+if { $route_error ne "" } {
+  error "eco_repair: the router stopped three times, last on $route_error"
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  error "eco_repair: nets left unrouted"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

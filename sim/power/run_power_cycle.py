@@ -80,7 +80,30 @@ def liberty_cells(path, prefix):
         return re.findall(rf"^\s*cell\s*\(\s*\"?({prefix}\w*)\"?\s*\)", handle.read(), re.MULTILINE)
 
 
-def write_cell_models(work, log):
+def seed_registers(models):
+    """Each register of a kit cell starts at a pseudo-random 0 or 1, as a
+    flop does at power-up. Started at X, the datapath registers that have
+    no reset kept unknown values in logic that the RTL, with its
+    optimistic if and case, resolves: the closure run's netlists gave X
+    on m_axis_tdata from beat 82 of the first sample, and passed with
+    seeded registers. Whether every register that needs a reset has one
+    is judged by reset-sim on the RTL, not here. Returns the count."""
+    with open(models) as handle:
+        lines = handle.read().split("\n")
+    seeded = []
+    count = 0
+    for line in lines:
+        seeded.append(line)
+        match = re.match(r"^\s*reg\s+(\w+)\s*;\s*$", line)
+        if match:
+            seeded.append(f"  initial {match.group(1)} = $urandom % 2;")
+            count += 1
+    with open(models, "w") as handle:
+        handle.write("\n".join(seeded))
+    return count
+
+
+def write_cell_models(work, log, x_init=False):
     """Functional models of every kit cell, from Liberty by Yosys, plus
     the clock gates. Returns the file and the registers of each cell."""
     files = liberty_files()
@@ -91,6 +114,9 @@ def write_cell_models(work, log):
             output.write(f"read_liberty -ignore_miss_func {path}\n")
         output.write(f"write_verilog -noattr {models}\n")
     run(["yosys", "-q", "-s", script], work, log, 300, "cell models")
+    if not x_init:
+        if seed_registers(models) == 0:
+            raise RuntimeError("no register found in the cell models to seed")
     gates = sorted({name for path in files if "_SEQ_" in path for name in liberty_cells(path, "ICG")})
     if not gates:
         raise RuntimeError("no integrated clock gate in the kit's Liberty")
@@ -414,6 +440,8 @@ def main():
     parser.add_argument("--skip-reload", choices=("records", "payload"),
                         help="leave out this table's reload after power-up; the run must then fail")
     parser.add_argument("--timeout", type=int, default=900, help="simulation time-out in seconds")
+    parser.add_argument("--x-init", action="store_true",
+                        help="start the cells' registers at X instead of seeded values")
     arguments = parser.parse_args()
 
     os.chdir(ROOT)
@@ -431,7 +459,7 @@ def main():
                 raise RuntimeError(f"no netlist {path}")
         program = write_program(os.path.join(work, "power_cycle.hex"), design_lanes(),
                                 arguments.skip_reload)
-        models, registers = write_cell_models(work, log)
+        models, registers = write_cell_models(work, log, arguments.x_init)
         if arguments.unclamp:
             copy = os.path.join(work, "top_unclamped.v")
             unclamp(top, copy, arguments.unclamp)
