@@ -188,57 +188,34 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Unchanged cells stay where they are; only new and resized ones move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalise_changed { block masters } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalise_changed $block $masters
 check_placement -verbose
 global_connect
 
-# -------------------------------------------------------------- rerouting
-# Nets whose pins changed or moved lose their wires and are routed again.
-# So do the nets of every cell that abuts a new, resized or moved cell in
-# its row: a new cell beside a routed one can take the access point of
-# the old cell's pin, and the router then stopped on that pin (DRT-1231,
-# first top run) although its net was not touched.
-proc destroy_wire { net } {
-  if { [$net getSigType] in {POWER GROUND} } {
-    return 0
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" && $wire ne "" } {
-    odb::dbWire_destroy $wire
-    return 1
-  }
-  return 0
-}
-
-set changed 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$net getName]
-  if { [dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net] } {
-    continue
-  }
-  destroy_wire $net
-  incr changed
-}
-puts "eco_repair: $changed nets whose pins changed or moved"
-
-# Cells binned by row and by 2 um of x
+# ------------------------------------------------------------ pin access
+# A new or moved cell beside an old one can leave a pin of either without
+# an access point, and the router then stops on that pin (DRT-1231): the
+# first ECO of the second closure run stopped so after 35 minutes, on the
+# SI and SE pins of two flops. The access points are computed here, and
+# each new, resized or moved cell beside a pin without one is padded by
+# two sites and placed again, up to three rounds.
 proc touched_cells { block masters places } {
   set touched {}
   foreach inst [$block getInsts] {
@@ -251,7 +228,8 @@ proc touched_cells { block masters places } {
   return $touched
 }
 
-proc neighbour_nets { block touched reach rows } {
+# Cells within reach (dbu) of any given cell, in the same row
+proc row_neighbours { block cells reach } {
   set bin 2000
   set bins [dict create]
   foreach inst [$block getInsts] {
@@ -260,44 +238,129 @@ proc neighbour_nets { block touched reach rows } {
       dict lappend bins [$box yMin],$x $inst
     }
   }
-  set height [[lindex [[ord::get_db_block] getRows] 0] getSite]
-  set height [$height getHeight]
-  set nets [dict create]
-  foreach inst $touched {
+  set found [dict create]
+  foreach inst $cells {
     set box [$inst getBBox]
     set x0 [expr { [$box xMin] - $reach }]
     set x1 [expr { [$box xMax] + $reach }]
-    for { set row -$rows } { $row <= $rows } { incr row } {
-      set y [expr { [$box yMin] + $row * $height }]
-      for { set x [expr { $x0 / $bin }] } { $x <= $x1 / $bin } { incr x } {
-        if { ![dict exists $bins $y,$x] } {
-          continue
-        }
-        foreach other [dict get $bins $y,$x] {
-          set other_box [$other getBBox]
-          if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 } {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if { $net ne "NULL" && $net ne "" } {
-              dict set nets [$net getName] $net
-            }
-          }
+    for { set x [expr { $x0 / $bin }] } { $x <= $x1 / $bin } { incr x } {
+      if { ![dict exists $bins [$box yMin],$x] } {
+        continue
+      }
+      foreach other [dict get $bins [$box yMin],$x] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 } {
+          dict set found [$other getName] $other
         }
       }
     }
   }
-  return [dict values $nets]
+  return [dict values $found]
 }
 
-set touched [touched_cells $block $masters $places]
-set neighbours 0
-foreach net [neighbour_nets $block $touched 300 0] {
-  incr neighbours [destroy_wire $net]
+proc blocked_pins { cells } {
+  set blocked {}
+  foreach inst $cells {
+    if { [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      if { [llength [$iterm getPrefAccessPoints]] == 0 } {
+        lappend blocked $iterm
+      }
+    }
+  }
+  return $blocked
 }
-puts "eco_repair: [llength $touched] new, resized or moved cells; $neighbours more nets of their neighbours"
 
+set access_args {}
+foreach { variable flag } {
+  VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+} {
+  if { [info exists ::env($variable)] && $::env($variable) ne "" } {
+    lappend access_args $flag $::env($variable)
+  }
+}
+
+# Pads the touched cells beside the given pins and places them again
+proc move_touched_beside { block masters places pins } {
+  set touched [touched_cells $block $masters $places]
+  set names [dict create]
+  foreach inst $touched {
+    dict set names [$inst getName] 1
+  }
+  set movers [dict create]
+  foreach iterm $pins {
+    foreach other [row_neighbours $block [list [$iterm getInst]] 1000] {
+      if { [dict exists $names [$other getName]] } {
+        dict set movers [$other getName] $other
+      }
+    }
+  }
+  if { [dict size $movers] == 0 } {
+    return 0
+  }
+  foreach inst [dict values $movers] {
+    dpl::set_padding_inst $inst 2 2
+  }
+  legalise_changed $block $masters
+  foreach inst [dict values $movers] {
+    dpl::set_padding_inst $inst $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  }
+  return [dict size $movers]
+}
+
+for { set round 0 } { 1 } { incr round } {
+  pin_access {*}$access_args
+  set touched [touched_cells $block $masters $places]
+  set blocked [blocked_pins [row_neighbours $block $touched 1000]]
+  puts "eco_repair: pin access round $round: [llength $touched] touched cells,\
+    [llength $blocked] pins beside them without an access point"
+  if { [llength $blocked] == 0 } {
+    break
+  }
+  if { $round == 3 } {
+    error "eco_repair: pins without an access point after three rounds:\
+      [lmap iterm [lrange $blocked 0 9] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]"
+  }
+  puts "eco_repair: [move_touched_beside $block $masters $places $blocked] cells padded and placed again"
+}
+check_placement -verbose
+global_connect
+
+# -------------------------------------------------------------- rerouting
+# Nets whose pins changed or moved lose their wires and are routed again.
+proc destroy_wire { net } {
+  if { [$net getSigType] in {POWER GROUND} } {
+    return 0
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" && $wire ne "" } {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+proc free_changed_nets { block signatures } {
+  set changed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    if { [dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net] } {
+      continue
+    }
+    destroy_wire $net
+    incr changed
+  }
+  return $changed
+}
+puts "eco_repair: [free_changed_nets $block $signatures] nets whose pins changed or moved"
 global_route -end_incremental
 
 # The flow's own router settings
@@ -312,26 +375,46 @@ foreach { variable flag } {
   }
 }
 
-# A pin left without access point stops the router (DRT-1231). Each retry
-# frees the nets of a wider neighbourhood, up to three rows and 3 um on
-# each side; a third stop ends the stage.
-set attempt 0
-foreach { reach rows } {0 0 1000 1 3000 3} {
-  if { $attempt > 0 } {
-    set freed 0
-    foreach net [neighbour_nets $block $touched $reach $rows] {
-      incr freed [destroy_wire $net]
-    }
-    puts "eco_repair: router stopped ($route_error), $freed more nets within $rows rows and [expr { $reach / 1000.0 }] um freed"
-  }
-  incr attempt
+# Should the router still stop on a pin without access point, the pins
+# that its log names get their touched neighbours moved as above, the
+# nets are routed globally again and the router restarts, twice at most.
+set log_file $::env(LOG_DIR)/eco_repair.log
+for { set attempt 0 } { 1 } { incr attempt } {
   if { ![catch { detailed_route {*}$route_args } route_error] } {
-    set route_error ""
     break
   }
-}
-if { $route_error ne "" } {
-  error "eco_repair: the router stopped three times, last on $route_error"
+  if { $attempt == 2 || ![string match *DRT-1231* $route_error] } {
+    error "eco_repair: the router stopped: $route_error"
+  }
+  set pins {}
+  if { [file readable $log_file] } {
+    set handle [open $log_file]
+    foreach line [split [read $handle] \n] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name] } {
+        set name [string map {\\ ""} $name]
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
+        if { $inst ne "NULL" && $inst ne "" } {
+          set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+          if { $iterm ne "NULL" && $iterm ne "" } {
+            lappend pins $iterm
+          }
+        }
+      }
+    }
+    close $handle
+  }
+  if { [llength $pins] == 0 } {
+    error "eco_repair: the router stopped on $route_error, and its log names no pin that this script finds"
+  }
+  global_route -start_incremental
+  set moved [move_touched_beside $block $masters $places $pins]
+  foreach iterm $pins {
+    destroy_wire [$iterm getNet]
+  }
+  puts "eco_repair: router stopped on [llength $pins] pins without access point, $moved cells moved,\
+    [free_changed_nets $block $signatures] nets to route again"
+  global_route -end_incremental
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
