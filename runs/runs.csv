@@ -13,3 +13,5 @@ cts-a,78a13be,babol_wme,4_1_cts,0.031,0.000,0.011,n/a,n/a,n/a,n/a,"tree stage wi
 cts-b,ecfaea9,babol_wme,4_1_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"balancing schemes tried on the placement of cts-a: moves up the tree diverged (359.6 to 520.4 ps), a target taken afresh each round chased the delays, a fixed target with measured delays converged (416.6 to 457.3 ps); runs/clock_balance.rst; do-4_1_cts in build/flow/babol_wme-ctsB"
 edit-closure,41bc031,wme_edit,6_final,0.064,0.000,0.012,0,0,398.4,2470,"rebuilt with the balanced clock hook; SIGNOFF PASS, also with --release (runs/reports/wme_edit_signoff.txt); IR 0.275 % VDD_WM; 4.26 mW; make finish LEVEL=wme_edit"
 top-closure,d56f1ee,babol_wme,6_final,-0.030,-0.081,-0.107,0,0,10522,83055,"RTL 380a4d8, tree hook ecfaea9, routed then threshold-swap ECO (188 swaps); SIGNOFF FAIL: slack (-30.4 ps SS, -107.3 ps hold FF), clocks (173.6 ps pin slew at TT), electrical (157 pins over 320 ps); rtl, equiv, gatesim, crossings, lvs, drc, IR (VDD 1.82 %, VSS 1.07 %, VDD_WM 0.40 %) pass; 40.97 mW; 705 beats a kcycle; die 34,915 um2; runs/closure_top.rst"
+top-second,074dfa7,babol_wme,6_final,-0.054,n/a,-0.028,0,0,n/a,n/a,"second closure run from the tree stage on the closure run's placement: split clones below the leaf buffer, clusters of 20 um, macro feeds 120 ps early; tree stage +29.6 ps and 5,461 hold buffers, global route -157.9 ps before and +30.1 ps after repair (1,553 hold buffers), routed -53.7 ps setup and -28.0 ps hold with the flow's extraction; runs/second_closure.rst; make finish LEVEL=babol_wme"
+top-second-eco,7108721,babol_wme,6_final,-0.041,-0.361,0.000,0,0,10614,83055,"make eco on top-second: 24 clock nets cut into 58 groups, 14 slew buffers, +5.1 ps setup and +8.1 ps hold before routing with 88 hold buffers; the router rewired the top (39,653 violations after its first pass, 0 at the end); SIGNOFF FAIL: setup -40.6 ps SS (22 endpoints), clocks 206.7 ps pin slew at TT (33 pins), electrical 1 pin at SS and 25 at FF over 320 ps, record (hold figure moved from -107.3 to +0.2 ps); hold +0.2 ps, IR VDD 1.90 % VSS 1.39 % VDD_WM 0.40 %, 41.51 mW, drc, lvs, equiv, gatesim, rtl, mutants 29/30 and 19/20 pass; runs/second_closure.rst"

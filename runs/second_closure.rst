@@ -125,3 +125,48 @@ were left as they are), repaired 23 slew misses with 14 buffers, and
 brought setup from -53.6 to +5.1 ps and hold from -28.0 to +8.1 ps with
 88 hold buffers, before routing (flow extraction of the routed wires for
 the cells that kept them, estimates for the rest).
+
+Sign-off
+--------
+
+``signoff run signoff/babol_wme.toml -j 8 --out build/signoff/babol_wme``
+on the ECO's database (commit 7108721, runs/reports/babol_wme_signoff.txt)
+gave SIGNOFF FAIL: 26 checks passed, slack and record failed, clocks and
+electrical stayed open:
+
+=========================================  ============================  ============================
+Figure                                     Closure run (d56f1ee)         Second closure run (7108721)
+=========================================  ============================  ============================
+Setup, SS                                  -30.4 ps, 17 endpoints        -40.6 ps, 22 endpoints
+Hold, every mode and corner                -107.3 ps at FF, 50           +0.2 ps
+Clock-pin slew, TT                         173.6 ps, 45 pins             206.7 ps, 33 pins
+Data slew over 320 ps                      157 pins at SS, 551.9 ps      1 pin at SS (320.7 ps), 25 at FF (327.2 ps)
+IR drop VDD / VSS / VDD_WM                 1.82 / 1.07 / 0.40 %          1.90 / 1.39 / 0.40 %
+Power at the workload                      40.97 mW                      41.51 mW
+Mutants, coverage                          29/30, 19/20; 98.7 / 98.0 %   29/30, 19/20; 98.7 / 98.0 %
+clk register skew, SS (clock-report)       265.0 ps                      195.2 ps
+Flat timing, paths across u_edit           +203.0 setup, +33.3 hold ps   +201.3 setup, +35.4 hold ps
+=========================================  ============================  ============================
+
+The worst setup path runs from key RAM 1's read data (``rd_out[141]``) to
+a lane's keystream register, as in the closure run. The ECO had repaired
+it to +5.1 ps with the extraction of the routed wires, but its router then
+rewired the whole top: its first pass left 39,653 violations, as many as
+a first routing, although only 676 nets had lost their wires. The repair
+therefore judged wires that no longer exist. A router run that keeps the
+untouched wires, or a second repair round on the rerouted database, is
+needed; neither was run.
+
+The worst clock-pin slew sits on ``clknet_4_15_0_u_lane_pool/next_clk[0]``,
+a tree net that drives nine lane counter registers over 60 um. The tree
+stage's split takes only nets of registers below a leaf buffer. The ECO's
+cut flagged 774 clock nets, nearly the whole tree, where global route had
+shown ten: it compared the timer's slews, which are in ps, with a limit
+written in seconds, so every net counted as slow and only the span of
+20 um chose the 24 nets that were cut. Why this net of 60 um was not
+among them was not found. The unit is corrected in
+flow/scripts/eco_repair.tcl after this run; that version has not run.
+
+The record check failed on the hold figure, which moved from the recorded
+-107.3 ps of the closure run to +0.2 ps; the figures were not recorded
+again, since the top is not signed off.

@@ -102,7 +102,9 @@ global_connect
 # typical corner; at global route of the second closure run ten leaves,
 # up to 76 um long, still reached 104 to 151 ps at SS.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set slew_limit [expr { $::env(ECO_CLOCK_SLEW) * 1e-12 }]
+# The timer gives slews in the libraries' unit, ps. Compared in seconds
+# (second closure run), every clock net counted as slow.
+set slew_limit $::env(ECO_CLOCK_SLEW)
 set group_span [expr { int($::env(ECO_CLOCK_GROUP) * [$block getDbUnitsPerMicron]) }]
 
 proc sink_place { iterm } {

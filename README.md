@@ -21,73 +21,71 @@ and of the project's own checks on the same databases.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner | `signoff run signoff/wme_edit.toml --release`, 41bc031 |
-| Main clock at SS, top | 1.0 GHz | setup -30.4 ps (17 endpoints), hold -107.3 ps at FF (50 endpoints): **not met** | closure run, `signoff run signoff/babol_wme.toml --record`, d56f1ee |
+| Main clock at SS, top | 1.0 GHz | setup -40.6 ps at SS (22 endpoints): **not met**; hold +0.2 ps, every mode and corner | second closure run, `signoff run signoff/babol_wme.toml`, 7108721 |
 | Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in all 12 runs, on RTL and both netlists | both sign-off runs |
 | Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received | both sign-off runs |
 | Cells | about 52,000 | 83,055 at the top after synthesis (sign-off's count), 2,470 in the partition | both sign-off runs |
-| SLVT share | at most 28% of instances | 1.03% at the top, 0.64% in the partition | `make slvt-share`, closure run |
+| SLVT share | at most 28% of instances | 0.73% at the top, 0.64% in the partition | `make slvt-share`, second closure run |
 | Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,915 um2 (235.5 x 148.2 um), 54.3% | closure run, `make check-floorplan` |
-| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.82%, VSS 1.07% | closure run |
-| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | both sign-off runs |
-| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 265.0 ps and hclk 93.4 ps at SS: **not met**; partition 12.1 ps | `make clock-report`, closure run |
-| Clock-pin slew | 60 ps | 173.6 ps at TT on 45 of 7,749 pins at the top: **not met**; partition passes | closure run |
-| Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | closure run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (top) | closure run |
+| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.39% | second closure run |
+| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | second closure run, partition run |
+| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 195.2 ps and hclk 88.6 ps at SS: **not met**; partition 12.1 ps | `make clock-report`, second closure run |
+| Clock-pin slew | 60 ps | 206.7 ps at TT on 33 of 7,749 pins at the top: **not met**; partition passes | second closure run |
+| Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | second closure run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (top) | second closure run |
 
 Power at the bench's workload is 4.26 mW in the partition and
-40.97 mW at the top, with each SRAM at the specification's figure
+41.51 mW at the top (second closure run), with each SRAM at the specification's figure
 only. Timing figures rest on the SRAMs' typical-only views, and the top's on
 OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 ## Status
 
-Both levels were rebuilt in this round. The partition `wme_edit` is signed
-off: its run gave SIGNOFF PASS, also with `--release` (runs/reports/wme_edit_signoff.txt).
-The top `babol_wme` is **not signed off**: its closure run gave SIGNOFF FAIL
-on slack, clocks and electrical slew (runs/reports/babol_wme_signoff.txt,
-runs/closure_top.rst). Release 1.0 is therefore not made; `signoff run
---release` passed at the partition only. The RTL changed in this round for
-the lane schedule only (commits fc5dc7f and 380a4d8) and is frozen again at
-380a4d8.
+The partition `wme_edit` is signed off: its run gave SIGNOFF PASS, also
+with `--release` (41bc031, runs/reports/wme_edit_signoff.txt). The clock
+hook changed since; rebuilt from its placement with the new hook, the
+partition's netlist and DEF came out byte-identical, so that run stands
+(runs/second_closure.rst). The top `babol_wme` is **not signed off**: its
+second closure run gave SIGNOFF FAIL on setup, with clock-pin slew and
+data slew open (runs/reports/babol_wme_signoff.txt,
+runs/second_closure.rst). Release 1.0 is therefore not made. The RTL is
+frozen at 380a4d8.
 
 Closed in this round:
 
-- Two lanes sustain 705 protected beats per 1,000 cycles, against the goal
-  of 700, after a change to the lane scheduler (runs/sustained_rate.rst).
-  An independent review of the changed schedule found seven faults (review
-  rows R26 to R32); the context that stayed unprocessed and the refresh in
-  cycle 3 are fixed in the RTL, the contract in section 4.5 is exact, and
-  the bench covers the cases.
-- `rtl` passes at the top: register names survive synthesis
-  (runs/rtl_names.rst).
-- The surviving `planned_stream` mutant is killed; 29 of 30 and 19 of 20.
-- scan_out[18:19] have port buffers; the outline is 34,915 um2.
-- `make clock-report` fails where a level misses its budget of section
-  8.1, and measures the gated registers in scan shift (the 3,464 registers
-  without an arrival were a timer artefact, not a scan defect).
-- The routed top is repaired by threshold swaps on a fresh copy of its
-  database, with every wire kept, inside `make signoff`.
-- A clean `.ci/run` takes 17.5 minutes, under the 20 aimed at.
-- `make views` writes the hand-off views; the UPF is in `constraints/`;
-  the integration notes are in `doc/integration.rst`; the power-cycle
-  simulation reloads the tables over AHB and fails when a reload is
-  skipped; the IR limits are derived in section 11.2.
+- Hold at the top: the closure run's -107.3 ps at FF came from split clock
+  leaves fed from the net above them, whose routed wire took 200 ps. The
+  clones now hang below the leaf buffer, and the ECO repairs hold with the
+  routed wires; sign-off finds no hold miss in any mode or corner.
+- The routed top's ECO (`make eco`, in `make signoff`) adds and moves
+  cells: long clock leaves cut behind buffers of their own, slew, setup
+  and hold repair with the flow's extraction, a pin-access check before
+  routing, and a retry on the pins that the router names (DRT-1231). On
+  the second closure run it routed with 0 violations.
+- Data slew at the top: 157 pins over 320 ps became 1 at SS (320.7 ps)
+  and 25 at FF (327.2 ps).
+- The power-cycle simulation starts the cells' registers at seeded values,
+  as flops power up; with them at X, the closure netlists gave unknown
+  data from registers without reset that the RTL resolves.
+- A tree can be judged at global route: `make clock-report
+  CLOCK_SPEF=global_route`.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top hold -107.3 ps at FF on 50 endpoints behind one split clock leaf,
-  and setup -30.4 ps at SS on 17 endpoints.
-- The top's clock tree: balanced by delay after the tree builder, it
-  measured 34 ps of leaf spread with placement wires but 265 ps of clk
-  register skew once routed, with 173.6 ps of clock-pin slew at TT and
-  503 ps at a leaf buffer input (runs/clock_balance.rst,
-  runs/closure_top.rst). The nets that the balancing step adds carry none
-  of the tree's rules.
-- Data slew: 157 pins over 320 ps at SS.
-- Hold buffers: 6,437, not cut (mostly on scan shift links).
-- The power-cycle simulation fails on the closure run's netlists with
-  unknown data from beat 82 of its first sample; sign-off's gatesim passes
-  on the same netlist, and the cause was not found.
+- Top setup -40.6 ps at SS on 22 endpoints, key RAM 1 read data to a
+  lane's keystream register. The ECO reached +5.1 ps before routing, but
+  its router then rewired the whole top (39,653 violations after its first
+  pass, as many as a first routing), and the repair had not seen those
+  wires. Either the router keeps the untouched wires, or a second repair
+  round on the rerouted database is needed; neither was run.
+- Clock-pin slew 206.7 ps at TT on 33 pins, on a tree net of nine lane
+  counter registers over 60 um that neither the tree stage's split (which
+  takes only nets of registers alone below a leaf buffer) nor the ECO's cut
+  took.
+- The top's clock tree misses the budgets of section 8.1: 187.0 ps of clk
+  register skew at SS at global route (runs/second_closure.rst).
+- Hold buffers: about 7,100 (5,461 at the tree stage, 1,553 at global
+  route, 88 in the ECO), mostly on scan shift links.
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on the final databases.
@@ -98,9 +96,9 @@ listed below with their results on the final databases.
 | Four-state reset simulation (Icarus, RTL) | `make reset-sim` | PASS, in CI |
 | Power cycle on the final netlists | `make power-cycle-sim` | **FAIL**: unknown output data from beat 82 of the first sample, before power-down (runs/reports/power_cycle_sim.txt); it passed on the first run's netlists |
 | Clamps are each partition output's only load | `make clamp-check` | PASS: 21 outputs, each loaded by its clamp alone |
-| SLVT share per level | `make slvt-share` | PASS: 1.03% at the top, 0.64% in the partition |
-| Flat timing across both levels | `make flat-timing` | **FAIL** on the top's own paths; paths across `u_edit` keep +203.0 ps setup and +33.3 ps hold |
-| Clock budgets per level | `make clock-report` | **FAIL** at the top (skew, tree slew, two macro pins early); PASS in the partition |
+| SLVT share per level | `make slvt-share` | PASS: 0.73% at the top, 0.64% in the partition |
+| Flat timing across both levels | `make flat-timing` | **FAIL** on the top's own setup paths (-40.6 ps at SS); hold +0.2 ps at FF; paths across `u_edit` keep +201.3 ps setup and +35.4 ps hold |
+| Clock budgets per level | `make clock-report` | **FAIL** at the top (clk skew 195.2 ps, hclk 88.6 ps, tree slew 265.3 ps); macro and partition pins within their window; PASS in the partition |
 | Utilization, keep-outs, pin sides, macros, chains, layers | `make check-floorplan` | PASS at both levels |
 | Hand-off views | `make views` | PASS: every view written for both levels |
 
@@ -128,7 +126,8 @@ fail on a pin moved to the wrong edge (`make test-check-floorplan`).
 ## Use
 
 A clean `.ci/run` with an empty HOME took 17.5 minutes (1,051 s, commit
-e1daa00, on an otherwise idle machine), against 30 before: the bench with
+e1daa00, on an otherwise idle machine), and 19.3 minutes at 074dfa7 beside
+an ECO run, against 30 before: the bench with
 its mutants and coverage runs beside the flow, and the partition's own
 checks beside the top's flow. The top's flow from synthesis to global
 placement is most of it.
