@@ -64,31 +64,38 @@ route: synth
 finish: synth
 	$(call orfs,$(LEVEL)) finish
 
-# Repair of the routed top, then its final report and GDS in their own
-# folder (build/flow/babol_wme-eco), which sign-off and the project's
-# checks read. eco, part of make signoff, repairs slew, setup and hold
-# with the routed wires' extraction, adds and moves cells, and routes the
-# nets it touched and their neighbours' again (flow/scripts/eco_repair.tcl).
-# eco-vt swaps thresholds only and keeps every wire; it is kept for a
-# repair that needs no new cell.
-ECO_RESULTS = $(CURDIR)/build/flow/babol_wme-eco/results
+# Repair of the routed top in two rounds, each with its final report and
+# GDS in a folder of its own. eco, part of make signoff, repairs slew,
+# setup and hold with the routed wires' extraction, adds and moves cells,
+# and routes the nets it touched and their neighbours' again
+# (flow/scripts/eco_repair.tcl, build/flow/babol_wme-eco). Its router then
+# rewires most of the top, so eco-vt follows on that result: threshold
+# swaps only, every wire kept (eco_vt.tcl, eco_apply.tcl), into
+# build/flow/babol_wme-final, which sign-off and the project's checks read.
+ECO_RESULTS   = $(CURDIR)/build/flow/babol_wme-eco/results
+FINAL_RESULTS = $(CURDIR)/build/flow/babol_wme-final/results
 
-.PHONY: eco eco-vt eco-finish
-eco-vt:
-	$(call run,babol_wme,eco_vt) ECO_RESULTS=$(ECO_RESULTS)
-	$(MAKE) --no-print-directory eco-apply-only
-
-.PHONY: eco-apply-only
-eco-apply-only:
-	$(call run,babol_wme,eco_apply) ECO_RESULTS=$(ECO_RESULTS)
-	$(MAKE) --no-print-directory eco-finish VARIANT=eco
-
+.PHONY: eco eco-repair eco-vt eco-vt-swaps eco-finish
 eco:
+	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-vt
+
+eco-repair:
 	$(call run,babol_wme,eco_repair) ECO_RESULTS=$(ECO_RESULTS)
 	$(MAKE) --no-print-directory eco-finish VARIANT=eco
 
+eco-vt:
+	$(MAKE) --no-print-directory eco-vt-swaps VARIANT=eco
+	$(MAKE) --no-print-directory eco-finish VARIANT=final
+
+eco-vt-swaps:
+	$(call run,babol_wme,eco_vt) ECO_RESULTS=$(FINAL_RESULTS)
+	$(call run,babol_wme,eco_apply) ECO_RESULTS=$(FINAL_RESULTS)
+
+# The final report writes no SDC of its own; the next round reads one.
 eco-finish:
 	$(call orfs,babol_wme) do-6_report do-gds
+	cp $(CURDIR)/$(call work,babol_wme)/results/6_1_fill.sdc $(CURDIR)/$(call work,babol_wme)/results/6_final.sdc
 
 # A swap that would change a cell's footprint must stop the stage.
 ECO_TEST = $(CURDIR)/build/tests/eco_apply
@@ -264,7 +271,7 @@ ir-maps:
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=build/flow/wme_edit/results/6_final.odb \
 	  PICTURE_PNG=runs/wme_edit_final.png $(OPENROAD) flow/scripts/save_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=build/flow/babol_wme-eco/results/6_final.odb \
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=build/flow/babol_wme-final/results/6_final.odb \
 	  PICTURE_PNG=runs/babol_wme_final.png $(OPENROAD) flow/scripts/save_picture.tcl
 
 project-checks:

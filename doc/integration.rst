@@ -309,9 +309,10 @@ is never output as plaintext.
 ``make views`` writes the views of both levels from their final databases
 into ``build/views/LEVEL/`` (``VIEWS_OUT`` moves it). The partition's come
 from ``build/flow/wme_edit/results``. The top's come from
-``build/flow/babol_wme-eco/results`` when that folder holds a final
-database, else from ``build/flow/babol_wme/results``, and ``TOP_RESULTS``
-overrides the choice. ``make signoff`` calls it once both levels are
+``build/flow/babol_wme-final/results``, the last round of its ECO, when
+that folder holds a final database, else from
+``build/flow/babol_wme/results``, and ``TOP_RESULTS`` overrides the
+choice. ``make signoff`` calls it once both levels are
 routed. Every view is made by ``make views``, and the table below gives
 the step that writes each one.
 

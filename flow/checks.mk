@@ -74,7 +74,7 @@ test-flat-timing:
 	@echo "test-flat-timing: PASS"
 
 # ----------------------------------------------------------------- clamps
-CLAMP_ODB ?= build/flow/babol_wme-eco/results/6_final.odb
+CLAMP_ODB ?= build/flow/babol_wme-final/results/6_final.odb
 
 clamp-check:
 	CLAMP_ODB=$(CLAMP_ODB) $(OPENROAD) flow/scripts/clamp_check.tcl
@@ -96,7 +96,7 @@ test-clamp-check:
 
 # ------------------------------------------------------------- SLVT share
 SLVT_LIMIT ?= 28
-SLVT_ODBS  ?= build/flow/babol_wme-eco/results/6_final.odb build/flow/wme_edit/results/6_final.odb
+SLVT_ODBS  ?= build/flow/babol_wme-final/results/6_final.odb build/flow/wme_edit/results/6_final.odb
 
 slvt-share:
 	SLVT_LIMIT=$(SLVT_LIMIT) SLVT_ODBS="$(SLVT_ODBS)" $(OPENROAD) flow/scripts/slvt_share.tcl
@@ -125,7 +125,7 @@ CLOCK_OUT        ?= build/clock_report
 CLOCK_LEVELS     ?= babol_wme wme_edit
 CLOCK_CORNERS    ?= SS FF
 # The top is judged after its ECO stage, in its own folder.
-CLOCK_FOLDER_babol_wme = babol_wme-eco
+CLOCK_FOLDER_babol_wme = babol_wme-final
 CLOCK_FOLDER_wme_edit  = wme_edit
 CLOCK_ODB        ?= build/flow/%/results/6_final.odb
 CLOCK_SPEF       ?= build/flow/%/results/6_final.spef

@@ -7,7 +7,7 @@
 VIEWS_OUT    ?= build/views
 VIEWS_CORES  ?= 1
 EDIT_RESULTS ?= build/flow/wme_edit/results
-TOP_ECO       = build/flow/babol_wme-eco/results
+TOP_ECO       = build/flow/babol_wme-final/results
 TOP_RESULTS  ?= $(if $(wildcard $(TOP_ECO)/6_final.odb),$(TOP_ECO),build/flow/babol_wme/results)
 
 VIEW_LEVELS  = wme_edit babol_wme

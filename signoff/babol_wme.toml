@@ -9,8 +9,8 @@ patience = 4
 [files]
 # The netlist after scan enables are connected (flow/scripts/scan_insert.tcl)
 synth = "build/flow/babol_wme/results/2_1_floorplan_scan.v"
-odb   = "build/flow/babol_wme-eco/results/6_final.odb"
-gds   = "build/flow/babol_wme-eco/results/6_final.gds"
+odb   = "build/flow/babol_wme-final/results/6_final.odb"
+gds   = "build/flow/babol_wme-final/results/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -92,6 +92,9 @@ export CAP_MARGIN         = 20
 # The sign-off limit is 60 ps at the typical corner, which is faster.
 export ECO_CLOCK_SLEW  = 60
 export ECO_CLOCK_GROUP = 20
+# Setup margin (ps) of the threshold round that follows on the rerouted
+# result (eco_vt.tcl), against the flow's extraction of its wires.
+export ECO_VT_MARGIN   = 10
 
 include $(PROJECT_ROOT)/flow/stages.mk
 

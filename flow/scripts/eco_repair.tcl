@@ -133,6 +133,22 @@ proc cut_groups { sinks span } {
                  [cut_groups [lrange $ordered $half end] $span]]
 }
 
+# Farthest Manhattan distance from the net's driver to a sink of a group
+proc driver_distance { net group } {
+  set far 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [sink_place $iterm] - dx dy
+    foreach sink $group {
+      lassign $sink - x y
+      set far [expr { max($far, abs($x - $dx) + abs($y - $dy)) }]
+    }
+  }
+  return $far
+}
+
 set slow_nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -152,7 +168,12 @@ dict for { name net } $slow_nets {
     }
   }
   set groups [cut_groups $sinks $group_span]
-  if { [llength $groups] < 2 } {
+  # A single group still gets a buffer of its own when its driver stands
+  # farther than group_span from it: in the second closure run a tree
+  # buffer drove nine registers 17 um wide from 43 to 60 um away (206.7 ps
+  # at TT on their clock pins).
+  if { [llength $groups] < 2 && [llength $sinks] > 0
+       && [driver_distance $net [lindex $groups 0]] <= $group_span } {
     incr short
     continue
   }
@@ -177,15 +198,19 @@ dict for { name net } $slow_nets {
   }
 }
 puts "eco_repair: [dict size $slow_nets] clock nets over [set ::env(ECO_CLOCK_SLEW)] ps, $short of them\
-  within [set ::env(ECO_CLOCK_GROUP)] um and left as they are; $leaf_buffers leaf buffers added"
+  within [set ::env(ECO_CLOCK_GROUP)] um of their driver and left as they are; $leaf_buffers leaf buffers added"
 global_connect
-# Slew and capacitance with the routed wires, 10 % short of the limits
-# for the new wires; then setup and hold at both corners.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew and capacitance with the routed wires, then setup and hold at both
+# corners. The router rewires most of the top after this repair (second
+# closure run: setup +5.1 ps here, -40.6 ps at sign-off; hold +8.1 and
+# +0.2 ps; data slew 1 pin at SS and 25 at FF over 320 ps after a 10 %
+# margin), so the margins cover that move; the threshold round that
+# follows (eco_vt.tcl) takes what is left of setup.
+repair_design -slew_margin 20 -cap_margin 20
 report_worst_slack -max
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 report_worst_slack -max
-repair_timing -hold -hold_margin 8 -verbose
+repair_timing -hold -hold_margin 12 -verbose
 report_worst_slack -max
 report_worst_slack -min
 

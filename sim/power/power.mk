@@ -3,7 +3,7 @@
 # Reset and power-cycle simulation targets
 # ------------------------------------------------------------------------
 
-PC_NETLIST_TOP  ?= build/flow/babol_wme-eco/results/6_final.v
+PC_NETLIST_TOP  ?= build/flow/babol_wme-final/results/6_final.v
 PC_NETLIST_EDIT ?= build/flow/wme_edit/results/6_final.v
 PC_WORK         ?= build/power_sim
 PC_UNCLAMP      ?= u_clamp_mask/g_bit[3].u_clamp

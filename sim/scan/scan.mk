@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------
 
 SCAN_NETLIST_EDIT ?= build/flow/wme_edit/results/6_final.v
-SCAN_NETLIST_TOP  ?= build/flow/babol_wme-eco/results/6_final.v
+SCAN_NETLIST_TOP  ?= build/flow/babol_wme-final/results/6_final.v
 SCAN_CHAINS_EDIT  ?= build/flow/wme_edit/reports/scan_chains.txt
 SCAN_CHAINS_TOP   ?= build/flow/babol_wme/reports/scan_chains.txt
 SCAN_WORK         ?= build/scan_sim
