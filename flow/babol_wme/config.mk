@@ -95,6 +95,9 @@ export ECO_CLOCK_GROUP = 20
 # Setup margin (ps) of the threshold round that follows on the rerouted
 # result (eco_vt.tcl), against the flow's extraction of its wires.
 export ECO_VT_MARGIN   = 10
+# Hold margin (ps) of that round, with both corners loaded in one session,
+# which reads hold more pessimistically than sign-off does corner by corner
+export ECO_VT_HOLD_MARGIN = 3
 
 include $(PROJECT_ROOT)/flow/stages.mk
 

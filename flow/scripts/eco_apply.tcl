@@ -40,12 +40,28 @@ while { [gets $swaps line] >= 0 } {
 }
 close $swaps
 
+# Dummy loads that the threshold round named lose their pin and the wire
+# branch that served it (eco_prune.tcl), from a list of names one a line
+source $::env(FLOW_SCRIPTS)/eco_prune.tcl
+set pruned 0
+if { [file exists $output/prune.txt] } {
+  set handle [open $output/prune.txt]
+  while { [gets $handle name] >= 0 } {
+    set name [string trim $name]
+    if { $name ne "" } {
+      prune_load $block $name $::env(RESULTS_DIR)/6_final.def
+      incr pruned
+    }
+  }
+  close $handle
+}
+
 # ------------------------------------------------------------------ check
 set wires_after [wire_count $block]
 if { $wires_after != $wires_before } {
   error "eco_apply: $wires_before wired nets before the swaps, $wires_after after"
 }
-puts "eco_apply: $count swaps made, $wires_after wired nets kept"
+puts "eco_apply: $count swaps made, $pruned dummy loads removed, $wires_after wired nets kept"
 
 write_db $output/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $output/6_1_fill.sdc

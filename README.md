@@ -140,8 +140,9 @@ placement is most of it.
 | `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top, the CI checks, `signoff run --early` on both levels and the floorplan check's bad-input test |
 | `make signoff` | every level from a clean checkout to GDS, the top's repair ECO, the hand-off views, both sign-off runs and the project's checks; it takes hours |
 | `make finish LEVEL=wme_edit` | one level to GDS (`make cts`, `global-route`, `route` stop earlier) |
-| `make eco` | the routed top's ECO, into build/flow/babol_wme-eco: long clock leaves cut behind buffers of their own, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets and their neighbours' routed again (flow/scripts/eco_repair.tcl) |
-| `make eco-vt` | an ECO of threshold swaps alone, with no wire touched, into the same folder; not part of `make signoff` |
+| `make eco` | the routed top's ECO in two rounds, part of `make signoff`: `make eco-repair`, then `make eco-vt` |
+| `make eco-repair` | the repair round, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); its router rewires most of the top |
+| `make eco-vt` | the threshold round on the repair round's routed result, into build/flow/babol_wme-final, which sign-off and the checks read: cells on paths short of 10 ps made one flavor faster, same size only, every wire kept (flow/scripts/eco_vt.tcl, eco_apply.tcl) |
 | `make clock-report CLOCK_SPEF=global_route CLOCK_ODB=build/flow/%/results/5_1_grt.odb CLOCK_FOLDER_babol_wme=babol_wme` | the clock budgets of a tree judged on the globally routed database |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode for both levels, with the UPF, in build/views/LEVEL |
 | `make project-checks` | the project's own checks on the final databases |
