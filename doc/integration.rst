@@ -13,8 +13,13 @@ function, pipeline and budgets are given in the Babol-WME Specification,
 and the ports and registers in the Babol-WME Interface Specification. These
 notes give what the chip must provide around the block.
 
-The top is not signed off. Its open items stand in ``signoff/pending``, and
-each figure in these notes names the run that gave it (section 10).
+Both levels are signed off: ``signoff run signoff/NAME.toml --release``
+gave SIGNOFF PASS for ``babol_wme`` (run ``top-third``) and ``wme_edit``
+(run ``edit-closure``) at commit 4f094b7, release 1.0. The top's clock
+tree misses the skew budget of the Babol-WME Specification, section 8.1,
+which the project's own clock report judges; it stands in
+``signoff/pending``. Each figure in these notes names the run that gave it
+(section 10).
 
 2. Ports
 ========
@@ -159,9 +164,9 @@ of the last runs are listed below.
 ============================  =======  ========  ==============
 Rail and level                Limit    Measured  Run
 ============================  =======  ========  ==============
-VDD, top                      2.1%     1.82%     ``top-closure``
-VSS, top                      2.1%     1.07%     ``top-closure``
-VDD_WM, top to the pins       2.1%     0.40%     ``top-closure``
+VDD, top                      2.1%     1.90%     ``top-third``
+VSS, top                      2.1%     1.42%     ``top-third``
+VDD_WM, top to the pins       2.1%     0.40%     ``top-third``
 VDD_WM, inside the partition  0.3%     0.275%    ``edit-closure``
 VSS, inside the partition     0.3%     0.11%     ``edit-closure``
 ============================  =======  ========  ==============
@@ -354,8 +359,8 @@ are expanded, and each port delay names its reference register clock pin.
 They keep the driving cells and loads of section 2.2.
 
 ``make views`` fails when any view is missing or empty. On the final
-databases of runs ``edit-closure`` and ``top-closure`` (the top from its
-ECO folder) it wrote every view above and passed.
+databases of runs ``edit-closure`` and ``top-third`` (the top from its
+ECO's last folder) it wrote every view above and passed.
 
 10. Estimates
 =============
@@ -370,16 +375,16 @@ therefore estimates in that respect.
 Figure                             Value                        Run                       Rests on
 =================================  ===========================  ========================  ==========================
 Partition setup and hold slack     +64.0 ps, +12.3 ps           ``edit-closure``          typical-only SRAM views
-Top setup and hold slack           -30.4 ps, -107.3 ps          ``top-closure``           typical-only SRAM views,
+Top setup and hold slack           +15.9 ps, +3.1 ps            ``top-third``             typical-only SRAM views,
                                                                                           partition abstract
-Slack across ``u_edit``, flat      +203.0 ps setup,             ``make flat-timing``      typical-only SRAM views
-                                   +33.3 ps hold                (``signoff/pending``)
+Slack across ``u_edit``, flat      +204.9 ps setup,             ``make flat-timing``,     typical-only SRAM views
+                                   +35.0 ps hold                ``top-third``
 Partition power                    4.26 mW                      ``edit-closure``          SRAM power at the
                                                                                           Specification's figure
-Top power                          40.97 mW                     ``top-closure``           SRAM power at the
+Top power                          41.34 mW                     ``top-third``             SRAM power at the
                                                                                           Specification's figure,
                                                                                           partition abstract
-Static drop, both rails            section 4.2                  ``top-closure``,          the power figures above
+Static drop, both rails            section 4.2                  ``top-third``,            the power figures above
                                                                 ``edit-closure``
 Liberty views of both levels       section 9                    ``make views``            typical-only SRAM views,
                                                                                           and the top's on

@@ -12,83 +12,92 @@ the integration notes in `doc/integration.rst`.
 
 <img src="runs/babol_wme_final.png" width="480" alt="Routed top level: map RAMs west, key RAMs north-west, head register files in the centre, the partition east">
 
+## Release 1.0
+
+Release 1.0 is commit 4f094b7. On it both levels gave SIGNOFF PASS with
+`signoff run signoff/NAME.toml --release`: the top `babol_wme`
+(runs/reports/babol_wme_signoff.txt, 30 checks passed) and the partition
+`wme_edit` (runs/reports/wme_edit_signoff.txt, 28 checks passed). The RTL
+is frozen at 380a4d8. One target of the specification is still missed:
+the clock skew budget of section 8.1 at the top (below), which the
+sign-off command does not judge and the project's `make clock-report`
+does.
+
 ## Targets and measured figures
 
 The table compares the statement of work's targets with the figures of the
-last whole sign-off runs (build/signoff/LEVEL, recorded in runs/signoff.csv)
-and of the project's own checks on the same databases.
+release runs (build/signoff/LEVEL, recorded in runs/signoff.csv) and of the
+project's own checks on the same databases. "Third closure run" is the
+top's database of runs/third_closure.rst, signed off at 4f094b7; the
+partition's database is that of its closure run, rebuilt byte-identical
+since (runs/second_closure.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner | `signoff run signoff/wme_edit.toml --release`, 41bc031 |
-| Main clock at SS, top | 1.0 GHz | setup -40.6 ps at SS (22 endpoints): **not met**; hold +0.2 ps, every mode and corner | second closure run, `signoff run signoff/babol_wme.toml`, 7108721 |
-| Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in all 12 runs, on RTL and both netlists | both sign-off runs |
-| Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received | both sign-off runs |
-| Cells | about 52,000 | 83,055 at the top after synthesis (sign-off's count), 2,470 in the partition | both sign-off runs |
-| SLVT share | at most 28% of instances | 0.73% at the top, 0.64% in the partition | `make slvt-share`, second closure run |
-| Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,915 um2 (235.5 x 148.2 um), 54.3% | closure run, `make check-floorplan` |
-| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.39% | second closure run |
-| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | second closure run, partition run |
-| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 195.2 ps and hclk 88.6 ps at SS: **not met**; partition 12.1 ps | `make clock-report`, second closure run |
-| Clock-pin slew | 60 ps | 206.7 ps at TT on 33 of 7,749 pins at the top: **not met**; partition passes | second closure run |
-| Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | second closure run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (top) | second closure run |
+| Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner | `signoff run signoff/wme_edit.toml --release`, 4f094b7 |
+| Main clock at SS, top | 1.0 GHz | setup +15.9 ps at SS, hold +3.1 ps at FF, every mode and corner | third closure run, `signoff run signoff/babol_wme.toml --release`, 4f094b7 |
+| Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in all 12 runs, on RTL and both netlists | both release runs |
+| Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received | both release runs |
+| Cells | about 52,000 | 83,055 at the top after synthesis (sign-off's count), 2,470 in the partition | both release runs |
+| SLVT share | at most 28% of instances | 0.92% at the top, 0.64% in the partition | `make slvt-share`, third closure run |
+| Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,915 um2 (235.5 x 148.2 um), 54.3% | `make check-floorplan`, third closure run |
+| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.42% | third closure run, release run |
+| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | both release runs |
+| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps | `make clock-report`, third closure run |
+| Clock-pin slew | 60 ps | 56.8 ps at TT at the top (worst of 7,749 pins); partition passes | both release runs |
+| Data slew | 320 ps | no pin over at any corner, both levels | both release runs |
+| Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | top release run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (top) | top release run |
 
 Power at the bench's workload is 4.26 mW in the partition and
-41.51 mW at the top (second closure run), with each SRAM at the specification's figure
+41.34 mW at the top (release runs), with each SRAM at the specification's figure
 only. Timing figures rest on the SRAMs' typical-only views, and the top's on
 OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 ## Status
 
-The partition `wme_edit` is signed off: its run gave SIGNOFF PASS, also
-with `--release` (41bc031, runs/reports/wme_edit_signoff.txt). The clock
-hook changed since; rebuilt from its placement with the new hook, the
-partition's netlist and DEF came out byte-identical, so that run stands
-(runs/second_closure.rst). The top `babol_wme` is **not signed off**: its
-second closure run gave SIGNOFF FAIL on setup, with clock-pin slew and
-data slew open (runs/reports/babol_wme_signoff.txt,
-runs/second_closure.rst). Release 1.0 is therefore not made. The RTL is
-frozen at 380a4d8.
+Both levels are signed off (SIGNOFF PASS, also with `--release`, at
+4f094b7). The top's last run is the third closure run
+(runs/third_closure.rst): the routed database of the second closure run,
+repaired by `make eco` in two rounds.
 
 Closed in this round:
 
-- Hold at the top: the closure run's -107.3 ps at FF came from split clock
-  leaves fed from the net above them, whose routed wire took 200 ps. The
-  clones now hang below the leaf buffer, and the ECO repairs hold with the
-  routed wires; sign-off finds no hold miss in any mode or corner.
-- The routed top's ECO (`make eco`, in `make signoff`) adds and moves
-  cells: long clock leaves cut behind buffers of their own, slew, setup
-  and hold repair with the flow's extraction, a pin-access check before
-  routing, and a retry on the pins that the router names (DRT-1231). On
-  the second closure run it routed with 0 violations.
-- Data slew at the top: 157 pins over 320 ps became 1 at SS (320.7 ps)
-  and 25 at FF (327.2 ps).
-- The power-cycle simulation starts the cells' registers at seeded values,
-  as flops power up; with them at X, the closure netlists gave unknown
-  data from registers without reset that the RTL resolves.
-- A tree can be judged at global route: `make clock-report
-  CLOCK_SPEF=global_route`.
+- Top setup: -40.6 ps at SS became +15.9 ps. The ECO's repair round
+  reaches its margin, but its router rewires the whole top, after which
+  the same key RAM read paths stood at -40 ps again. A second round on
+  the rerouted database, with the flow's extraction (which gave
+  sign-off's figure to 0.1 ps), makes cells on short paths one flavor
+  faster, same size only, and keeps every wire (`make eco-vt`).
+- Top hold: one endpoint at -3.6 ps at FF, behind a capture clock that the
+  reroute made 90 ps late, is mended in the same round by slower flavors
+  on the paths within 3 ps of hold, each kept only where setup keeps
+  10 ps: +3.1 ps.
+- Clock-pin slew at the top: 206.7 ps on 33 pins became 56.8 ps at worst.
+  The repair round cuts clock nets whose sinks stand far from their driver
+  and compares slews in ps. The last pin, at 62.1 ps, sat on a net whose
+  tree dummy load stood 41.6 um away behind 150 um of wire; the load and
+  its branch are removed by script (flow/scripts/eco_prune.tcl).
+- Data slew: none over 320 ps at any corner (1 pin at SS and 25 at FF
+  before).
+- Flat timing across both levels passes: +15.9 ps setup, +3.1 ps hold;
+  paths across `u_edit` +204.9 ps setup and +35.0 ps hold.
+- The record of sign-off figures (runs/signoff.csv) is renewed from the
+  passing run.
 
-Open, each in `signoff/pending` with its figure:
+Open, in `signoff/pending` with its figure:
 
-- Top setup -40.6 ps at SS on 22 endpoints, key RAM 1 read data to a
-  lane's keystream register. The ECO reached +5.1 ps before routing, but
-  its router then rewired the whole top (39,653 violations after its first
-  pass, as many as a first routing), and the repair had not seen those
-  wires. Either the router keeps the untouched wires, or a second repair
-  round on the rerouted database is needed; neither was run.
-- Clock-pin slew 206.7 ps at TT on 33 pins, on a tree net of nine lane
-  counter registers over 60 um that neither the tree stage's split (which
-  takes only nets of registers alone below a leaf buffer) nor the ECO's cut
-  took.
-- The top's clock tree misses the budgets of section 8.1: 187.0 ps of clk
-  register skew at SS at global route (runs/second_closure.rst).
-- The sign-off run's record check failed on the hold figure, which moved
-  from the recorded -107.3 ps of the closure run to +0.2 ps; the figures
-  were not recorded again, since the top is not signed off.
-- Hold buffers: about 7,100 (5,461 at the tree stage, 1,553 at global
-  route, 88 in the ECO), mostly on scan shift links.
+- The top's clock tree misses the skew budgets of section 8.1: clk
+  register skew 205.1 ps at SS and 165.9 ps at FF, hclk 87.4 ps, against
+  50 ps; the tree's own root input sees 263.0 ps of slew
+  (`make clock-report`, runs/reports/clock_report_babol_wme.txt). Three
+  tree designs missed it; the ECO mends slew, not skew.
+- The repair round's own timing does not survive its router, which
+  rewires the whole top (about 80 minutes); the threshold round that
+  follows closes setup and hold with what the flavors can give, and left
+  about 16 ps of setup and 3 ps of hold.
+- Hold buffers: about 7,200 (5,461 at the tree stage, 1,553 at global
+  route, 123 in the ECO), mostly on scan shift links.
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on the final databases.
@@ -97,11 +106,11 @@ listed below with their results on the final databases.
 |---|---|---|
 | Scan flush through every chain | `make scan-sim` | PASS: 20 chains with 8,233 flops at the top, 2 chains with 486 flops in the partition |
 | Four-state reset simulation (Icarus, RTL) | `make reset-sim` | PASS, in CI |
-| Power cycle on the final netlists | `make power-cycle-sim` | PASS on the second closure run's netlists, with the cells' registers started at seeded values (runs/reports/power_cycle_sim.txt); with them at X (`--x-init`) the closure netlists gave unknown data from registers without reset |
+| Power cycle on the final netlists | `make power-cycle-sim` | PASS on the third closure run's netlists (204 s), with the cells' registers started at seeded values (runs/reports/power_cycle_sim.txt); with them at X (`--x-init`) the closure netlists gave unknown data from registers without reset |
 | Clamps are each partition output's only load | `make clamp-check` | PASS: 21 outputs, each loaded by its clamp alone |
-| SLVT share per level | `make slvt-share` | PASS: 0.73% at the top, 0.64% in the partition |
-| Flat timing across both levels | `make flat-timing` | **FAIL** on the top's own setup paths (-40.6 ps at SS); hold +0.2 ps at FF; paths across `u_edit` keep +201.3 ps setup and +35.4 ps hold |
-| Clock budgets per level | `make clock-report` | **FAIL** at the top (clk skew 195.2 ps, hclk 88.6 ps, tree slew 265.3 ps); macro and partition pins within their window; PASS in the partition |
+| SLVT share per level | `make slvt-share` | PASS: 0.92% at the top, 0.64% in the partition |
+| Flat timing across both levels | `make flat-timing` | PASS: setup +15.9 ps at SS, hold +3.1 ps at FF; paths across `u_edit` keep +204.9 ps setup and +35.0 ps hold (runs/reports/flat_timing_summary.txt) |
+| Clock budgets per level | `make clock-report` | **FAIL** at the top (clk skew 205.1 ps, hclk 87.4 ps, tree slew 263.0 ps at SS); macro and partition pins within their window; PASS in the partition |
 | Utilization, keep-outs, pin sides, macros, chains, layers | `make check-floorplan` | PASS at both levels |
 | Hand-off views | `make views` | PASS: every view written for both levels |
 
@@ -138,7 +147,7 @@ placement is most of it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top, the CI checks, `signoff run --early` on both levels and the floorplan check's bad-input test |
-| `make signoff` | every level from a clean checkout to GDS, the top's repair ECO, the hand-off views, both sign-off runs and the project's checks; it takes hours |
+| `make signoff` | every level from a clean checkout to GDS, the top's ECO in two rounds, the hand-off views, both sign-off runs and the project's checks; it takes hours |
 | `make finish LEVEL=wme_edit` | one level to GDS (`make cts`, `global-route`, `route` stop earlier) |
 | `make eco` | the routed top's ECO in two rounds, part of `make signoff`: `make eco-repair`, then `make eco-vt` |
 | `make eco-repair` | the repair round, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); its router rewires most of the top |
