@@ -274,13 +274,22 @@ pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=build/flow/babol_wme-final/results/6_final.odb \
 	  PICTURE_PNG=runs/babol_wme_final.png $(OPENROAD) flow/scripts/save_picture.tcl
 
+# Every check runs; the recipe fails at the end if any of them failed.
+# The top's clock report misses its budget (signoff/pending).
+PROJECT_CHECKS = "check-floorplan LEVEL=wme_edit CHECK_STAGE=3_place" \
+                 "check-floorplan LEVEL=babol_wme CHECK_STAGE=3_place" \
+                 "flat-timing" "clamp-check" "slvt-share" \
+                 "clock-report CLOCK_LEVELS=wme_edit CLOCK_OUT=build/clock_report/wme_edit" \
+                 "clock-report CLOCK_LEVELS=babol_wme CLOCK_OUT=build/clock_report/babol_wme" \
+                 "scan-sim" "reset-sim" "power-cycle-sim"
+
 project-checks:
-	$(MAKE) --no-print-directory -k check-floorplan LEVEL=wme_edit CHECK_STAGE=3_place
-	$(MAKE) --no-print-directory -k check-floorplan LEVEL=babol_wme CHECK_STAGE=3_place
-	$(MAKE) --no-print-directory -k flat-timing clamp-check slvt-share
-	$(MAKE) --no-print-directory -k clock-report CLOCK_LEVELS=wme_edit CLOCK_OUT=build/clock_report/wme_edit
-	$(MAKE) --no-print-directory -k clock-report CLOCK_LEVELS=babol_wme CLOCK_OUT=build/clock_report/babol_wme
-	$(MAKE) --no-print-directory -k scan-sim reset-sim power-cycle-sim
+	@failed=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed; $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "project-checks: FAIL$$failed"; exit 1; fi; \
+	echo "project-checks: PASS"
 
 # -------------------------------------------------------------------- CI
 # Two branches side by side: the bench with its mutants and coverage on

@@ -137,12 +137,12 @@ fail on a pin moved to the wrong edge (`make test-check-floorplan`).
 
 ## Use
 
-A clean `.ci/run` with an empty HOME took 17.5 minutes (1,051 s, commit
-e1daa00, on an otherwise idle machine), and 19.3 minutes at 074dfa7 beside
-an ECO run, against 30 before: the bench with
-its mutants and coverage runs beside the flow, and the partition's own
-checks beside the top's flow. The top's flow from synthesis to global
-placement is most of it.
+A clean `.ci/run` in a fresh clone with an empty HOME took about 20
+minutes at 727d42d (22:29 to 22:49, on an otherwise idle machine), 17.5
+minutes at e1daa00, against 30 before: the bench with its mutants and
+coverage runs beside the flow, and the partition's own checks beside the
+top's flow. The top's flow from synthesis to global placement is most of
+it.
 
 | Command | What it does |
 |---|---|
