@@ -143,7 +143,10 @@ Three sign-off runs of the top judged the steps of this run
 * With that load and its branch removed (commit 4f094b7): every check
   passed. ``signoff run signoff/babol_wme.toml --record`` gave SIGNOFF
   PASS (29 passed), and ``--release`` gave SIGNOFF PASS (30 passed,
-  runs/reports/babol_wme_signoff.txt).
+  runs/reports/babol_wme_signoff.txt). Its worst setup path, +15.9 ps at
+  SS, runs from ``cold_issued_q[0]`` to lane 1's keystream register, and
+  its worst hold path, +3.1 ps at FF, between two lane counter registers
+  (runs/reports/babol_wme_worst_paths.txt).
 
 =========================================  ============================  ============================
 Figure                                     Second closure run (7108721)  Third closure run (4f094b7)
