@@ -240,16 +240,32 @@ signoff-early-top: macro-views
 # each level and the project's own checks. It takes hours.
 .PHONY: signoff project-checks
 
+# The partition's views and sign-off run beside the top's flow, and the
+# top's sign-off beside the project's checks and the top's views: each
+# branch writes only its own folders, so the results are those of the
+# branches run one after the other. Threads: the flow's NUM_CORES plus
+# SIGNOFF_JOBS at most, and one for each view session.
+.PHONY: signoff-top-flow signoff-edit signoff-top views-top
 signoff:
 	$(MAKE) --no-print-directory finish LEVEL=wme_edit
 	$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=6_final
+	$(MAKE) --no-print-directory macro-views
+	$(MAKE) --no-print-directory -j2 signoff-top-flow signoff-edit
+	$(MAKE) --no-print-directory -j3 -k signoff-top project-checks views-top
+
+signoff-top-flow:
 	$(MAKE) --no-print-directory finish LEVEL=babol_wme
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory macro-views
+
+signoff-edit:
+	$(MAKE) --no-print-directory views VIEW_LEVELS=wme_edit
 	signoff run signoff/wme_edit.toml -j $(SIGNOFF_JOBS) --out build/signoff/wme_edit
+
+signoff-top:
 	signoff run signoff/babol_wme.toml -j $(SIGNOFF_JOBS) --out build/signoff/babol_wme
-	$(MAKE) --no-print-directory project-checks
+
+views-top:
+	$(MAKE) --no-print-directory views
 
 # Drop maps from the sign-off runs' voltage files: VDD and VSS at the top,
 # and VDD_WM and VSS inside the partition. At the top VDD_WM has a single

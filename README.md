@@ -147,7 +147,7 @@ it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top, the CI checks, `signoff run --early` on both levels and the floorplan check's bad-input test |
-| `make signoff` | every level from a clean checkout to GDS, the top's ECO in two rounds, the hand-off views, both sign-off runs and the project's checks; it takes hours |
+| `make signoff` | every level from a clean checkout to GDS, the top's ECO in two rounds, the hand-off views, both sign-off runs and the project's checks; the partition's views and sign-off run beside the top's flow, and the top's sign-off beside the checks and the top's views (at most 13 threads); it takes hours |
 | `make finish LEVEL=wme_edit` | one level to GDS (`make cts`, `global-route`, `route` stop earlier) |
 | `make eco` | the routed top's ECO in two rounds, part of `make signoff`: `make eco-repair`, then `make eco-vt` |
 | `make eco-repair` | the repair round, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); its router rewires most of the top |
