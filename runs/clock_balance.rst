@@ -102,7 +102,7 @@ flops have almost no wire, and the flow's hold margin of 15 ps plus the
 8 ps hold uncertainty ask more of them than a flop's clock-to-output at FF
 gives, whatever the skew. Cutting that count needs a smaller margin on
 the shift links or a chain order that follows the leaves; neither was
-tried, and the count stays open (signoff/pending has no row for it, since
-no check of the command judges it).
+tried, and the count stays open (signoff/pending, row hold_buffers, a
+row of the project's own: no check of the command judges it).
 
 The routed figures of ``make clock-report`` are in runs/closure_top.rst.

@@ -96,8 +96,9 @@ Open, in `signoff/pending` with its figure:
   rewires the whole top (about 80 minutes); the threshold round that
   follows closes setup and hold with what the flavors can give, and left
   about 16 ps of setup and 3 ps of hold.
-- Hold buffers: about 7,200 (5,461 at the tree stage, 1,553 at global
-  route, 123 in the ECO), mostly on scan shift links.
+- Hold buffers: 7,137 in the final top (5,461 at the tree stage, 1,553
+  at global route, 123 in the ECO) against 5,284 in the first top run,
+  mostly on scan shift links (signoff/pending, hold_buffers).
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on the final databases.
