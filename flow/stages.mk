@@ -21,3 +21,12 @@ $(RESULTS_DIR)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_4_place_resized.odb:   $(POST_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb:        $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL)
+
+# The partition's views are inputs of every stage of the top that times
+# or places it. make abstract copies a view into place only when its
+# content changes, so the top is redone from synthesis (pin stub) or from
+# the floorplan (timing views and LEF) exactly then. Empty for the
+# partition itself.
+$(RESULTS_DIR)/1_2_yosys.v:       $(PARTITION_STUB_LIBS)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
+

@@ -1,0 +1,133 @@
+.. ------------------------------------------------------------------------
+.. clean_signoff.rst
+.. make signoff from a fresh clone: the partition repeats, the top does not
+.. ------------------------------------------------------------------------
+
+make signoff from a fresh clone
+===============================
+
+``make signoff`` was run in a fresh clone of commit 2d050a1 with an empty
+build folder, 8 threads for the flow and 4 for each sign-off run, on this
+machine, from 2026-12-26 23:16 UTC. The partition ran to SIGNOFF PASS. The
+top's global route ended far short of the release run at the same stage,
+and the run was stopped there on purpose at 00:56, during detailed
+routing, since the rest of it (about four hours) could not close the top
+from that state. Commit 2d050a1 holds the same flow, constraints and RTL
+as release 1.0 (4f094b7); it differs only in the order in which
+``make signoff`` runs its steps and in documents.
+
+Stage databases against the release build
+-----------------------------------------
+
+Each stage's log gives the first 20 hex digits of its database's SHA-1.
+The release build is the one that the sign-off records of release 1.0
+name (build/flow/wme_edit, build/flow/babol_wme).
+
+=====================  =========================  =========================  ==============
+Level, stages          Clean run                  Release build              Duration here
+=====================  =========================  =========================  ==============
+wme_edit, 1_synth to   every stage identical      (same)                     about 13 min
+6_report
+wme_edit views and     SIGNOFF PASS (27 passed),  SIGNOFF PASS (release run) 16 min from the
+sign-off               setup +64.0 ps SS, hold                               start
+                       +12.3 ps FF
+babol_wme 2_1 to 3_2   identical                  (same)                     3 min
+(floorplan, I/O)
+babol_wme 3_3_place_gp fe136e9de0309633d43a       7a25aa8ca8dc5e23aa76       6 min
+babol_wme 3_5_place_dp b2d9d8c35c0cafe497ee       794a0b0fa5a955049c37       2.5 min
+babol_wme 4_1_cts      3f299d281536f1b2e769       5fa9c802e68779372227       14 min
+babol_wme 5_1_grt      e2da52d4acd730cd8436       90f25f9549932b018931       47 min
+=====================  =========================  =========================  ==============
+
+Why the top's placement differs
+-------------------------------
+
+The release build's placement was not made by the committed recipe from
+the committed inputs. Its logs show global placement, resizing and
+detailed placement at 07:43 to 07:45 on 2026-12-26, while the
+partition's timing views that the top reads were written at 07:58 from
+the partition's new routed database. The top's timing-driven placement
+had read the partition's previous views, and make did not redo it when
+the views changed, because the flow tracked its netlists, databases and
+hook scripts but not the partition's views. A later global placement in
+the same folder (08:36) was stopped part way: its log ends without a
+database, and the folder's 3_3_place_gp.odb (7a25aa8ca8dc5e23aa76) is not
+the one that its 3_4 and 3_5 logs read.
+
+Global placement repeats: a second run of it from the clean run's
+3_2_place_iop.odb, at 4 threads instead of 8 and with the release
+build's older pin stub (the partition's area in the stub differs, 1,473
+against 3,267 um2), gave the clean run's database exactly
+(fe136e9de0309633d43a).
+
+flow/stages.mk now makes the partition's pin stub an input of the top's
+synthesis, and its LEF and timing views inputs of the top's floorplan, so
+that a change of their content redoes the top from there
+(``make -n -W build/flow/wme_edit/abstract/wme_edit_slow.lib`` on the top's
+3_place.odb lists every stage from 2_1_floorplan).
+
+The top at the tree stage and at global route
+---------------------------------------------
+
+From the flow's logs (4_1_cts.log, 5_1_grt.log) of both builds:
+
+===============================  ======================  ======================
+Figure                           Clean run               Release build
+===============================  ======================  ======================
+Tree stage, worst setup          +29.63 ps               +29.62 ps
+Tree stage, worst hold           +8.61 ps                +8.58 ps
+Hold buffers, tree stage         5,535                   5,461
+Global route, setup before       -163.3 ps, 717          -157.9 ps, 377
+repair (SLACK_MARGIN 30 ps)      endpoints               endpoints
+Global route, setup after        -88.9 ps, 196           +30.1 ps (margin
+repair                           endpoints, RSZ-0062     reached), 0
+Global route, hold before        -158.8 ps               -116.8 ps
+repair (margin 15 ps)
+Global route, hold after repair  -111.5 ps, RSZ-0064     +15.0 ps (margin
+                                                         reached)
+Hold buffers, global route       352                     1,553
+===============================  ======================  ======================
+
+The two trees looked alike at the tree stage, where the flow judges them
+with placement wires and its M5 clock wire model, and parted at global
+route.
+
+Cause, read at global route
+---------------------------
+
+The clean run's tree database was routed globally again in a separate
+session with the flow's own settings and timed at SS and FF with the
+guides' parasitics (the session's script and database stayed outside the
+repository):
+
+* The worst setup path (-169.2 ps before repair) runs from the input
+  port ``s_axis_tvalid`` to key RAM 1's ``addr_in[1]``. Its input delay is
+  taken against ``-reference_pin u_lane_pool/g_counter[1].next_q[118]$_DFFE_PP_/CLK``,
+  the register that ``at_mean_arrival`` found nearest the clk mean when
+  the tree stage read the constraints. That register sits on the gated
+  branch ``next_clk[1]``: root, leaf buffer, the clock gate
+  ``g_counter[1].u_gate_next``, then four BUFx12 levels whose nets span 60
+  to 86 um (``clknet_2_2_0_u_lane_pool/next_clk[1]`` 86.2 um half
+  perimeter). With the guides' wires it arrives at 680.2 ps at SS, while
+  key RAM 1's clock pin arrives at 461.0 ps. The release build's tree
+  stage chose ``u_ingress/map_ready_q[25]``, a register on a free branch.
+* The worst hold path (-136.2 ps at FF) runs from
+  ``g_counter[1].base_q[17]`` (clock at 274.3 ps, branch ``load_clk``) to
+  the scan input of ``g_counter[1].next_q[127]`` (clock at 480.0 ps,
+  branch ``next_clk[1]``, through a split leaf whose net spans 59 um).
+
+So both misses come from one gated branch that arrives about 200 ps after
+the others once its wires are routed. Section 8.1's skew budget (50 ps)
+is the figure that would have kept the release closure from depending on
+which register the tree stage picked as reference; it is still missed
+(signoff/pending, clock_report).
+
+What stands
+-----------
+
+* The partition repeats bit for bit from the committed files and signs
+  off.
+* Release 1.0's top databases signed off, but the committed recipe does
+  not rebuild them: a clean ``make signoff`` of the top was not shown to
+  pass. This stays open; its cause is the tree's skew at global route and
+  the reference pin that the port budgets follow.

@@ -23,6 +23,17 @@ the clock skew budget of section 8.1 at the top (below), which the
 sign-off command does not judge and the project's `make clock-report`
 does.
 
+A clean `make signoff` from a fresh clone does not rebuild the release's
+top (runs/clean_signoff.rst). The partition repeats stage by stage, byte
+for byte, and signs off. The release top's placement had been made on
+the partition's previous timing views, which make did not track; from
+the committed files the top's placement differs, its gated lane-counter
+branch arrives about 200 ps late once its wires are routed globally, and
+global route ends at -88.9 ps of setup and -111.5 ps of hold against
++30.1 and +15.0 ps in the release build. The top's release databases are
+therefore the signed-off result of a recipe that no longer reproduces
+them, and a clean build's top is not signed off.
+
 ## Targets and measured figures
 
 The table compares the statement of work's targets with the figures of the
@@ -87,6 +98,11 @@ Closed in this round:
 
 Open, in `signoff/pending` with its figure:
 
+- A clean `make signoff` does not rebuild a top that signs off
+  (runs/clean_signoff.rst, row clean_signoff): global route of the
+  clean top ends at -88.9 ps setup and -111.5 ps hold, from a gated
+  branch 200 ps late and the input budgets that follow one of its
+  registers.
 - The top's clock tree misses the skew budgets of section 8.1: clk
   register skew 205.1 ps at SS and 165.9 ps at FF, hclk 87.4 ps, against
   50 ps; the tree's own root input sees 263.0 ps of slew
