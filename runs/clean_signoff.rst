@@ -131,3 +131,40 @@ What stands
   not rebuild them: a clean ``make signoff`` of the top was not shown to
   pass. This stays open; its cause is the tree's skew at global route and
   the reference pin that the port budgets follow.
+
+Trial: port budgets picked again at global route
+------------------------------------------------
+
+flow/scripts/global_route_pre.tcl (PRE_GLOBAL_ROUTE_TCL of the top) reads
+the constraints again once the guides' parasitics are estimated, just
+before the global-route stage's own repair, so that ``at_mean_arrival``
+picks its register with the wires that the repair judges. The stage was
+run on the clean run's tree database (4_cts.odb of 2d050a1, which this
+hook does not change) with ``do-5_1_grt`` at 8 threads, outside the
+repository's build folder:
+
+===============================  ======================  ======================
+Figure                           Clean run               With the hook
+===============================  ======================  ======================
+clk reference register           g_counter[1]            g_counter[0]
+                                 .next_q[118]            .next_q[65]
+Setup before repair              -163.3 ps, 717          -152.1 ps, 595
+                                 endpoints               endpoints
+Setup after repair (margin 30)   -88.9 ps, 196           +29.9 ps, 1 endpoint
+                                 endpoints               inside the margin
+Hold after repair (margin 15)    -111.5 ps, RSZ-0064     -111.4 ps, RSZ-0064
+Hold buffers, global route       352                     308
+Stage time                       47 min                  37 min
+===============================  ======================  ======================
+
+The worst setup path is again a lane's keystream register, as in the
+release build. Hold is unchanged: 31 endpoints stay below zero with the
+guides' parasitics, all but one of them scan inputs of
+``g_counter[1]``'s registers, the worst ``next_q[127]/SI`` at -109.4 ps
+(launch on the ``load_clk`` branch at 276.2 ps at FF, capture on
+``next_clk[1]`` at 480.0 ps), with 856.4 ps of setup slack on the same
+path. A second ``repair_timing -hold`` on that database took the worst
+to -87.3 ps with 182 more buffers and left setup at +0.1 ps: hold
+buffers do not cure a branch that arrives 200 ps late. The hook stays
+in the flow; the hold misses wait for a tree whose skew meets section
+8.1 at global route.

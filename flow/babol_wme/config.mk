@@ -77,6 +77,10 @@ export CLOCK_SPLIT_FEED = leaf
 # they start 120 ps early and are delayed up to their target.
 export CLOCK_MACRO_HEADROOM = 120
 
+# Port budgets follow the register nearest the mean clock arrival; it is
+# picked again with the global router's wires before that stage's repair.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
+
 # ------------------------------------------------------------------- repair
 # Setup lost 35 ps from the tree's repair to the routed database in the
 # first run, so repair works to a margin. Slew and capacitance are
