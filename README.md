@@ -102,7 +102,9 @@ Open, in `signoff/pending` with its figure:
   (runs/clean_signoff.rst, row clean_signoff): global route of the
   clean top ends at -88.9 ps setup and -111.5 ps hold, from a gated
   branch 200 ps late and the input budgets that follow one of its
-  registers.
+  registers. With the budgets picked again at global route
+  (flow/scripts/global_route_pre.tcl) setup reaches +29.9 ps there;
+  hold stays at -111.4 ps until the tree's skew is cut.
 - The top's clock tree misses the skew budgets of section 8.1: clk
   register skew 205.1 ps at SS and 165.9 ps at FF, hclk 87.4 ps, against
   50 ps; the tree's own root input sees 263.0 ps of slew
