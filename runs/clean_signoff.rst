@@ -168,3 +168,25 @@ to -87.3 ps with 182 more buffers and left setup at +0.1 ps: hold
 buffers do not cure a branch that arrives 200 ps late. The hook stays
 in the flow; the hold misses wait for a tree whose skew meets section
 8.1 at global route.
+
+Where the tree and the router part
+----------------------------------
+
+The database has the clock layer range M4 to M7 (``getMinLayerForClock``
+4 on the tree database), and the tree stage balances with a clock wire
+model of M5 (19 ohm/um, flow/scripts/clock_tree_pre.tcl). The global
+router applies the clock range only to clock nets that drive no register:
+a leaf net is routed on the signal layers from M2. In the trial's
+global route, the leaf net that clocks ``g_counter[1].next_q[127]``
+(``clknet_4_9_0_u_lane_pool/next_clk[1]_split1``, six pins over 9 by
+17 um) had every guide on M1 to M3, none above. M2 and M3 carry 46 and
+36 ohm/um in the platform's values and are the busiest layers (43 % and
+34 % of their capacity in the clean run's global route), so a leaf's
+delay at global route exceeds the tree stage's estimate, and more so the
+wider its sinks spread. Leaf nets made by the flow's own split span up
+to 59 um (``clknet_4_9_0_u_lane_pool/next_clk[1]_split2``, three sinks),
+since the split bounds a leaf along its longer side only. This, with the
+branches' own long nets, is why the tree stage's skew does not predict
+the routed one. Not yet tried: leaves bounded in both directions, a
+leaf wire model of the signal layers at the tree stage, and balancing on
+the global router's wires.
