@@ -190,3 +190,41 @@ branches' own long nets, is why the tree stage's skew does not predict
 the routed one. Not yet tried: leaves bounded in both directions, a
 leaf wire model of the signal layers at the tree stage, and balancing on
 the global router's wires.
+
+Trial: the fourth tree on the clean placement
+---------------------------------------------
+
+Trial 1 of runs/clock_skew_cause.rst (port buffers to the root, macro
+feeds on a tap buffer, branch and cluster limit 8) was run on the clean
+run's placement (3_place.odb of 2d050a1) with the global-route hook
+above: ``do-4_1_cts`` and ``do-5_1_grt`` at 8 threads, outside the
+repository's build folder, judged by ``make clock-report`` with
+``CLOCK_SPEF=estimate`` on the tree database and ``global_route`` on the
+globally routed one:
+
+=================================  ======================  ======================
+Figure                             Old tree, with the      Fourth tree, with the
+                                   hook                    hook
+=================================  ======================  ======================
+Tree stage, worst setup / hold     +29.6 / +8.6 ps         +30.4 / +14.5 ps
+Hold buffers, tree stage           5,535                   3,837
+clk / hclk skew at the tree stage  not measured            70.8 / 46.0 ps SS,
+                                                           74.7 / 44.0 ps FF
+Global route, setup after repair   +29.9 ps (margin 30)    +18.3 ps, 3 endpoints
+                                                           inside the margin
+Global route, hold after repair    -111.4 ps, 31           +15.0 ps (margin met)
+(margin 15)                        endpoints below 0
+Hold buffers, global route         308                     441
+clk / hclk skew at global route    not measured            114.8 / 92.6 ps SS,
+                                                           101.0 / 79.4 ps FF
+Worst register clock-pin slew,     not measured            309.3 ps at
+global route, SS                                           g_counter[1].next_q[102]
+Stage time, global route           37 min                  21 min
+=================================  ======================  ======================
+
+The fourth tree meets hold at global route with 441 buffers where the
+old one stopped at -111.4 ps, and keeps setup positive, so it is the
+top's tree from here on. It still misses the skew budget (section 8.1)
+by about 65 ps for clk and 43 ps for hclk at SS; the late registers are
+again gated lane-pool registers behind detoured leaf nets, whose slew the
+ECO's repair round cuts. It was not routed in detail in this trial.

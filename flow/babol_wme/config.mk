@@ -67,15 +67,28 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # CLOCK_LEAF_SPAN is split onto clones below its own buffer
 # (CLOCK_SPLIT_FEED = leaf): clones fed from the net above took 200 ps
 # on that net's routed wire (closure run).
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 \
                   -sink_clustering_max_diameter 20 \
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 30 \
                   -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr half
 export CLOCK_LEAF_SPAN  = 30
 export CLOCK_SPLIT_FEED = leaf
+
+# The builder's H-tree ended at 15 clusters a branch, and a branch of a
+# gated lane pool clock drove 17 leaf buffers over 86 um. Its clock gates
+# were fed in groups of four over up to 125 um, above. Both limits are
+# lowered, the clock ports drive the root buffers through a buffer every
+# CLOCK_ROOT_STEP um, and each macro feed hangs on a tap buffer of its
+# own (runs/clock_skew_cause.rst).
+export CLOCK_TREE_FANOUT = 8
+export CLOCK_ROOT_STEP   = 60
+export CLOCK_MACRO_TAP   = 1
+
 # The feeds of the macro clock pins took 76 to 111 ps from their tree net
-# to the pin at this level (tree stage, slow corner, placement wires), so
-# they start 120 ps early and are delayed up to their target.
-export CLOCK_MACRO_HEADROOM = 120
+# to the pin at this level (tree stage, slow corner, placement wires), and
+# the tap buffer adds one stage, so they start 150 ps early and are
+# delayed up to their target.
+export CLOCK_MACRO_HEADROOM = 150
 
 # Port budgets follow the register nearest the mean clock arrival; it is
 # picked again with the global router's wires before that stage's repair.

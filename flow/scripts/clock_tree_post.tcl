@@ -7,6 +7,11 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# The tree's fanout limit must not reach the data nets.
+if { [info exists ::env(CLOCK_TREE_FANOUT)] } {
+  set_max_fanout 100000 [current_design]
+}
+
 # ------------------------------------------------------------- leaf split
 # The tree builder clusters the sinks of a clock net only above 200
 # sinks. Below that, each H-tree leaf takes up to 15 sinks wherever they
@@ -186,6 +191,59 @@ foreach net [$block getNets] {
   incr isolated
 }
 puts "clock_tree_post: $isolated tree nets hand their registers to a leaf buffer of their own"
+
+# ------------------------------------------------------------ port feed
+# The builder leaves the wire from a clock port to its root buffers to
+# the port's driver, the SDC's BUFx2: 80 to 150 um at the top, with
+# 263 ps of slew at clkbuf_0_clk/A (third closure run). With
+# CLOCK_ROOT_STEP set, each clock port drives a buffer beside it, and a
+# buffer every CLOCK_ROOT_STEP um on the way to the centre of the root
+# buffers drives the next.
+if { [info exists ::env(CLOCK_ROOT_STEP)] } {
+  set root_step [expr { $::env(CLOCK_ROOT_STEP) * [$block getDbUnitsPerMicron] }]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set loads [leaf_sinks $net]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [sink_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set centre_x [expr { $sum_x / [llength $loads] }]
+      set centre_y [expr { $sum_y / [llength $loads] }]
+      set distance [expr { abs($centre_x - $port_x) + abs($centre_y - $port_y) }]
+      set steps [expr { max(1, int(ceil(double($distance) / $root_step))) }]
+
+      set feed $net
+      for { set step 0 } { $step <= $steps } { incr step } {
+        set name [get_full_name $port]_$step
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$name]
+        set output [odb::dbNet_create $block clknet_port_$name]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation \
+          [expr { $port_x + ($centre_x - $port_x) * $step / $steps }] \
+          [expr { $port_y + ($centre_y - $port_y) * $step / $steps }]
+        $buffer setPlacementStatus PLACED
+        set feed $output
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      puts "clock_tree_post: [get_full_name $port] feeds its root buffers\
+        [format %.1f [expr { $distance / double([$block getDbUnitsPerMicron]) }]] um away through [expr { $steps + 1 }] buffers"
+    }
+  }
+}
 global_connect
 
 # -------------------------------------------------------------- arrivals
@@ -534,6 +592,22 @@ foreach { iterm register } $::macro_clock_pins {
       set best_error $error
       set trunk $net
     }
+  }
+
+  # With CLOCK_MACRO_TAP set, the long wire to the macro hangs on a tap
+  # buffer beside the trunk's driver. Feeds that took the trunk itself to
+  # the macro stretched two upper tree nets of the register tree to 150
+  # and 164 um, with 68 to 73 ps of slew at the four buffers they drive
+  # (third closure run).
+  if { [info exists ::env(CLOCK_MACRO_TAP)] && $::env(CLOCK_MACRO_TAP) } {
+    set tap [odb::dbInst_create $block $buffer_master clkbuf_tap_$index]
+    set tap_net [odb::dbNet_create $block clknet_tap_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $trunk
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation {*}[[[net_driver $trunk] getInst] getLocation]
+    $tap setPlacementStatus PLACED
+    set trunk $tap_net
   }
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]

@@ -64,3 +64,13 @@ foreach iterm $clock_iterms {
     register [[$nearest getInst] getName] at\
     [format %.1f [expr { $nearest_distance / 1000.0 }]] um"
 }
+
+# ----------------------------------------------------------- tree fanout
+# The builder ends its H-tree once a branch serves at most 15 clusters,
+# so a branch net of a gated counter clock drove 17 leaf buffers over
+# 86 um (closure runs). Its branch limit follows the fanout limit of the
+# tree buffer, so CLOCK_TREE_FANOUT is set on the design for the tree
+# alone; clock_tree_post.tcl lifts it before repair.
+if { [info exists ::env(CLOCK_TREE_FANOUT)] } {
+  set_max_fanout $::env(CLOCK_TREE_FANOUT) [current_design]
+}

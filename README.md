@@ -104,12 +104,17 @@ Open, in `signoff/pending` with its figure:
   branch 200 ps late and the input budgets that follow one of its
   registers. With the budgets picked again at global route
   (flow/scripts/global_route_pre.tcl) setup reaches +29.9 ps there;
-  hold stays at -111.4 ps until the tree's skew is cut.
+  hold stays at -111.4 ps. With the fourth tree as well (now the
+  flow's), global route gives +18.3 ps setup and meets hold with 441
+  buffers; it has not been routed in detail and signed off.
 - The top's clock tree misses the skew budgets of section 8.1: clk
   register skew 205.1 ps at SS and 165.9 ps at FF, hclk 87.4 ps, against
   50 ps; the tree's own root input sees 263.0 ps of slew
-  (`make clock-report`, runs/reports/clock_report_babol_wme.txt). Three
-  tree designs missed it; the ECO mends slew, not skew.
+  (`make clock-report`, runs/reports/clock_report_babol_wme.txt). Four
+  tree designs missed it; the fourth, now the flow's, gives 114.8 ps and
+  92.6 ps at global route on the clean placement, set by the global
+  router's detours of a few gated lane-pool nets
+  (runs/clock_skew_cause.rst); the ECO mends slew, not skew.
 - The repair round's own timing does not survive its router, which
   rewires the whole top (about 80 minutes); the threshold round that
   follows closes setup and hold with what the flavors can give, and left
