@@ -18,4 +18,4 @@ top-second-eco,7108721,babol_wme,6_final,-0.041,-0.361,0.000,0,0,10614,83055,"ma
 top-third,4f094b7,babol_wme,6_final,0.016,0.000,0.003,0,0,10613,83055,"make eco on top-second in two rounds: repair round (9 clock nets over 60 ps at SS, 13 leaf buffers, 60 slew buffers, setup +15.04 ps and hold +12.18 ps before routing, 123 hold buffers; the router rewired the top again, -39.96 ps after it), then the threshold round on the rerouted database (203 cells faster, 23 slower, 2 clock drivers SL, dummy load clkload97 removed with its wire branch; 228 swaps, no wire routed); SIGNOFF PASS, also with --release; setup +15.9 ps SS, hold +3.1 ps FF, clock-pin slew 56.8 ps TT, IR VDD 1.90 % VSS 1.42 % VDD_WM 0.40 %, 41.34 mW, mutants 29/30 and 19/20, coverage 98.7/98.0 %; flat timing PASS; make clock-report FAIL at the top (clk skew 205.1 ps SS); runs/third_closure.rst"
 clean-top,2d050a1,babol_wme,5_1_grt,-0.089,n/a,-0.111,0,n/a,n/a,n/a,"make signoff from a fresh clone: partition identical stage by stage and SIGNOFF PASS (setup +64.0 ps, hold +12.3 ps); top placement differs from the release build (placed there on the partition's previous views); global route repair stopped at -88.9 ps setup on 196 endpoints and -111.5 ps hold (352 hold buffers); stopped during detailed routing; runs/clean_signoff.rst"
 clean-top-grt-budgets,e6d73af,babol_wme,5_1_grt,0.000,n/a,-0.111,0,n/a,n/a,n/a,"do-5_1_grt on the clean run's tree database with flow/scripts/global_route_pre.tcl (port budgets picked again with the guides' parasitics): setup +29.9 ps after repair (margin 30), hold -111.4 ps (RSZ-0064, 31 endpoints below 0, scan inputs of g_counter[1]), 308 hold buffers; runs/clean_signoff.rst"
-clean-top-fourth-tree,uncommitted,babol_wme,5_1_grt,0.000,n/a,0.015,0,n/a,n/a,n/a,"do-4_1_cts and do-5_1_grt on the clean run's placement with the fourth tree (runs/clock_skew_cause.rst trial 1) and the global-route budget hook: tree stage +30.4/+14.5 ps with 3,837 hold buffers, global route +18.3 ps setup (3 endpoints inside the 30 ps margin), hold margin met with 441 buffers; clk/hclk skew 114.8/92.6 ps SS at global route; committed as the top's tree; runs/clean_signoff.rst"
+clean-top-fourth-tree,56a66ae,babol_wme,5_1_grt,0.000,n/a,0.015,0,n/a,n/a,n/a,"do-4_1_cts and do-5_1_grt on the clean run's placement with the fourth tree (runs/clock_skew_cause.rst trial 1) and the global-route budget hook: tree stage +30.4/+14.5 ps with 3,837 hold buffers, global route +18.3 ps setup (3 endpoints inside the 30 ps margin), hold margin met with 441 buffers; clk/hclk skew 114.8/92.6 ps SS at global route; committed as the top's tree; runs/clean_signoff.rst"
