@@ -119,6 +119,11 @@ Open, in `signoff/pending` with its figure:
   rewires the whole top (about 80 minutes); the threshold round that
   follows closes setup and hold with what the flavors can give, and left
   about 16 ps of setup and 3 ps of hold.
+  The router reroutes every net that has guides. A trial on the
+  partition's routed database that kept the guides of 31 changed nets
+  only, and cleared them on the rest, did not converge (9 to 45
+  violations through 35 iterations of the router's repair); it is not
+  in the flow.
 - Hold buffers: 7,137 in the final top (5,461 at the tree stage, 1,553
   at global route, 123 in the ECO) against 5,284 in the first top run,
   mostly on scan shift links (signoff/pending, hold_buffers).
