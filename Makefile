@@ -32,7 +32,7 @@ orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 run  = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan place global-place report-place cts global-route route finish \
-        lane abstract power-sources \
+        lane abstract stub-update test-stub-check power-sources \
         ci-flow ci-checks check-floorplan test-check-floorplan clean-flow
 
 # ---------------------------------------------------------------- stages
@@ -134,7 +134,34 @@ $(PARTITION_VIEWS)/wme_edit_typical.lib: build/flow/wme_edit/results/$(ABSTRACT_
 	done
 	python3 flow/scripts/liberty_stub.py $(PARTITION_VIEWS)/wme_edit_slow.lib $(PARTITION_VIEWS)/wme_edit.lef \
 	  $(PARTITION_VIEWS)/wme_edit_pins.lib
+	python3 flow/scripts/stub_check.py $(PARTITION_VIEWS)/wme_edit_pins.lib $(PARTITION_STUB)
 	touch $@
+
+# The top's synthesis reads the pin stub kept in the repository, so that it
+# can run before the partition is laid out; each abstract run checks it
+# against the stub written from the views (flow/scripts/stub_check.py).
+PARTITION_STUB = flow/babol_wme/wme_edit_pins.lib
+
+stub-update:
+	cp $(PARTITION_VIEWS)/wme_edit_pins.lib $(PARTITION_STUB)
+
+# The stub check must pass on the kept stub and fail on a copy with one
+# pin's direction turned.
+STUB_WORK = build/tests/stub_check
+
+test-stub-check:
+	mkdir -p $(STUB_WORK)
+	python3 flow/scripts/stub_check.py $(PARTITION_STUB) $(PARTITION_STUB)
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); \
+	  t2=re.sub(r'direction : input', 'direction : output', t, count=1); \
+	  assert t2 != t, 'no input pin to turn'; open(sys.argv[2],'w').write(t2)" \
+	  $(PARTITION_STUB) $(STUB_WORK)/turned_pin.lib
+	if python3 flow/scripts/stub_check.py $(STUB_WORK)/turned_pin.lib $(PARTITION_STUB) \
+	     > $(STUB_WORK)/turned_pin.log; then \
+	  echo "test-stub-check: the check passed a turned pin"; exit 1; \
+	fi
+	grep "stub_check: FAIL" $(STUB_WORK)/turned_pin.log
+	@echo "test-stub-check: PASSED"
 
 power-sources:
 	$(call run,$(LEVEL),power_sources)
@@ -155,7 +182,7 @@ ci-flow-edit:
 
 ci-flow-top:
 	$(MAKE) --no-print-directory global-place LEVEL=babol_wme
-	$(MAKE) --no-print-directory -k ci-checks check-floorplan LEVEL=babol_wme CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -k -j2 ci-checks check-floorplan LEVEL=babol_wme CHECK_STAGE=3_3_place_gp
 
 # ---------------------------------------------------------------- checks
 CHECK_STAGE ?= 3_place
@@ -322,17 +349,25 @@ ci-function:
 	$(MAKE) --no-print-directory reset-sim
 	$(MAKE) --no-print-directory test-reset-sim
 
-# Once the partition is placed and its views written, its own checks run
-# beside the top's flow.
-.PHONY: ci-edit-tests ci-top
+# The top's synthesis reads the kept pin stub and runs beside the
+# partition's flow. Once the partition is placed and its views written,
+# its own checks run beside the top's flow, and the top's checks and early
+# sign-off side by side on its global placement.
+.PHONY: ci-edit-tests ci-top ci-synth-top
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow-edit
+	$(MAKE) --no-print-directory -j2 ci-flow-edit ci-synth-top
 	$(MAKE) --no-print-directory -j2 ci-edit-tests ci-top
+
+ci-synth-top:
+	$(call orfs,babol_wme) $(CURDIR)/$(call work,babol_wme)/results/1_2_yosys.v \
+	  DONT_USE_CELLS='$(DONT_USE) $(SYNTH_DONT_USE)'
 
 ci-edit-tests:
 	$(MAKE) --no-print-directory signoff-early-edit
 	$(MAKE) --no-print-directory test-check-floorplan
+	$(MAKE) --no-print-directory test-stub-check
 
 ci-top:
-	$(MAKE) --no-print-directory ci-flow-top
-	$(MAKE) --no-print-directory signoff-early-top
+	$(MAKE) --no-print-directory global-place LEVEL=babol_wme
+	$(MAKE) --no-print-directory -k -j3 ci-checks check-floorplan signoff-early-top \
+	  LEVEL=babol_wme CHECK_STAGE=3_3_place_gp

@@ -24,7 +24,7 @@ export MACRO_MASTERS       = fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
 export PARTITION_LEFS      = $(PARTITION_VIEWS)/wme_edit.lef
 export PARTITION_SLOW_LIBS = $(PARTITION_VIEWS)/wme_edit_slow.lib
 export PARTITION_FAST_LIBS = $(PARTITION_VIEWS)/wme_edit_fast.lib
-export PARTITION_STUB_LIBS = $(PARTITION_VIEWS)/wme_edit_pins.lib
+export PARTITION_STUB_LIBS = $(LEVEL_DIR)/wme_edit_pins.lib
 export GDS_ALLOW_EMPTY     = fake.*
 export ADDITIONAL_GDS      = $(PROJECT_ROOT)/build/flow/wme_edit/results/6_final.gds
 

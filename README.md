@@ -175,7 +175,7 @@ it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top, the CI checks, `signoff run --early` on both levels and the floorplan check's bad-input test |
+| `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top (the top's synthesis beside the partition's flow, on the kept pin stub), the CI checks, `signoff run --early` on both levels, and the bad-input tests of the floorplan check and the stub check |
 | `make signoff` | every level from a clean checkout to GDS, the top's ECO in two rounds, the hand-off views, both sign-off runs and the project's checks; the partition's views and sign-off run beside the top's flow, and the top's sign-off beside the checks and the top's views (at most 13 threads); it takes hours |
 | `make finish LEVEL=wme_edit` | one level to GDS (`make cts`, `global-route`, `route` stop earlier) |
 | `make eco` | the routed top's ECO in two rounds, part of `make signoff`: `make eco-repair`, then `make eco-vt` |
@@ -190,6 +190,7 @@ it.
 | `python3 tb/gen_vectors.py` | regenerates the bench vectors from the model |
 | `make place LEVEL=wme_edit` | synthesis, floorplan and placement of a level (`babol_wme` needs `make abstract` first) |
 | `make abstract ABSTRACT_STAGE=6_final` | the partition's LEF and Liberty, one corner a session, from an SDC without driving cells |
+| `make stub-update` | copies the partition's pin stub, written by each `make abstract` from its views, to `flow/babol_wme/wme_edit_pins.lib`, the kept stub that the top's synthesis reads; `make abstract` fails while the two differ (`flow/scripts/stub_check.py`, bad-input test `make test-stub-check`) |
 | `make power-sources LEVEL=...` | the bump feed points that the sign-off configurations include |
 
 ## Layout of the repository
