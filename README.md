@@ -166,12 +166,13 @@ fail on a pin moved to the wrong edge (`make test-check-floorplan`).
 
 ## Use
 
-A clean `.ci/run` in a fresh clone with an empty HOME took about 20
-minutes at 727d42d (22:29 to 22:49, on an otherwise idle machine), 17.5
-minutes at e1daa00, against 30 before: the bench with its mutants and
-coverage runs beside the flow, and the partition's own checks beside the
-top's flow. The top's flow from synthesis to global placement is most of
-it.
+A clean `.ci/run` in a fresh clone with an empty HOME took 19.9 minutes
+(1,194 s) at 8fb0ab6, on 2026-12-27 from 05:05, beside an 8-thread flow
+and a 4-thread trial on the same machine; about 20 minutes at 727d42d on an
+otherwise idle machine, against 30 before: the bench with its mutants and
+coverage runs beside the flow, the top's synthesis beside the partition's
+flow, and the partition's own checks beside the top's flow. The top's
+global placement is most of what remains.
 
 | Command | What it does |
 |---|---|
