@@ -21,7 +21,7 @@ $(RESULTS_DIR)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_4_place_resized.odb:   $(POST_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb:        $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL)
-$(RESULTS_DIR)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
+$(RESULTS_DIR)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 
 # The partition's views are inputs of every stage of the top that times
 # or places it. make abstract copies a view into place only when its

@@ -292,16 +292,85 @@ pool's long gated nets once they are routed. It would take:
   routed ones at 0.18. Trees are better judged with
   ``CLOCK_SPEF=global_route`` on a globally routed database.
 
-7. Open
+7. Trial 6: balance on the kept global route
+--------------------------------------------
+
+flow/scripts/global_route_post.tcl follows the first two points of
+section 6. It runs as POST_GLOBAL_ROUTE_TCL of the top, after the stage's
+own repair, on ``estimate_parasitics -global_routing``:
+
+* Late registers first: tree-stage delay buffers whose whole subtree is
+  late are taken out; a late sink of a detoured clock net moves to a net
+  of the same clock gate whose driver is within 40 um and at most 40 ps
+  earlier; a detoured leaf net is rebuilt with a buffer at each group of
+  its registers and the old buffer removed, so that the levels stay.
+* Then delays from the top down: each early subtree gets a delay buffer
+  at its highest cell that stays inside a 36 ps window below the 99.5th
+  percentile arrival, and the SRAM and partition clock pins get delays
+  that follow the register mean. Each round's changes are routed
+  incrementally, with every cell on a clock net locked while the new
+  cells are legalized, so that the routes the rounds measured are kept.
+* The constraints are read again (the port budgets follow the mean
+  arrival), and the stage's setup and hold repair runs once more; a
+  placement estimate ahead of it avoids EST-0104 on the nets that the
+  edits marked. The guides are written again.
+
+It is switched on with ``CLOCK_ROUTE_BALANCE = 1`` (flow/babol_wme/config.mk)
+and is off in the signed-off recipe. Three runs of ``do-5_1_grt`` from the
+clean placement's tree database (the one of the trial in
+runs/clean_signoff.rst, 4 threads, outside the repository's build folder),
+judged with ``make clock-report CLOCK_SPEF=global_route``, func_on; slack
+read from the written 5_1_grt.odb in a fresh session:
+
+========================  ==============  ==============  ===============  ===============  ===============================
+Run                       SS clk / hclk   FF clk / hclk   Pins over 60 ps  Setup / hold     Buffers
+                          skew (ps)       skew (ps)       slew at SS       (ps)
+========================  ==============  ==============  ===============  ===============  ===============================
+Without the hook          114.8 / 92.6    101.0 / 79.4    78 (worst 309)   -13.6 / -25.4    441 hold (stage)
+Hook, no repair after,    94.2 / 43.6     74.7 / 40.1     49 (worst 156)   -58.2 / -23.8    53 delays, 120 removed,
+no locking                                                                                  512 hold
+Hook, every cell locked   stopped in round 2 by GRT-0116 (overflow of an incremental route)
+Hook, clock cells locked  48.4 / 38.2     53.0 / 31.7     36 (worst 239)   +30.2 / +6.0     85 delays, 17 removed, 4 leaves
+and repair after                                                                            rebuilt; 16 setup and 311 hold
+                                                                                            buffers, 274 resized
+========================  ==============  ==============  ===============  ===============  ===============================
+
+The flow's own log of the run without the hook gives +18.3 ps setup and
+met hold at the end of its repair; the fresh session reads -13.6 and
+-25.4 ps on the database it wrote. The last run meets the budget of
+section 8.1 at SS at global route, and misses it at FF for clk by 3.0 ps.
+It does so mostly by delaying the other registers up to the one branch
+it could not bring in: the clk mean rose from 455.2 to 502.4 ps and the
+hclk mean from 326.1 to 379.7 ps.
+
+What is left: 32 ``load_clk`` registers (leaves 35, 36, 37 and 40) stay
+at 528 ps behind ``clknet_4_11_0_u_lane_pool/load_clk``, 51 ps of wire on
+208 um of route for a 67 um half perimeter. Its driver stands south-west
+of key RAM 1 and the leaves east of it, and the direct way runs through
+the 12 um channel between key RAM 1 and the keystream buffer's content
+RAM, which the router avoids. Every ``load_clk`` net at that level has its
+driver west of the macro, so no sink can move. Rerouting a detoured net
+as it stands returned the same guides; 33 of the 37 detoured nets carry
+no non-default rule, so the rule is not the cause. The clock-pin slew
+limit is still missed on 36 pins at SS, on detoured nets that are not
+late.
+
+The trial stopped at global route: it was not routed in detail, judged in
+func_on only, and the rise in insertion delay was not judged by flat
+timing or sign-off. The late branch needs a change at the tree stage: a
+``load_clk`` branch driven from east of key RAM 1, or clock routes kept
+out of the channels between macros.
+
+8. Open
 -------
 
 * The figures of the routed and final databases rest on the flow's
   extraction, not on sign-off's.
 * FF was not dumped; ``make clock-report`` gives 165.9 ps of clk skew and
   69.3 ps of hclk skew there for the final database.
-* The trials stopped at the global route stage. Trial 1 was not routed,
-  so its tree has no routed or sign-off figure, and trial 0's global
-  route was judged at SS only.
+* The trials stopped at the global route stage, and trial 0's global
+  route was judged at SS only. Trial 1's tree was routed in the clean
+  run of runs/clean_signoff.rst; trial 6 was not routed.
 * The changes of trial 1 also lowered the tree stage's hold buffers from
   5,461 to 4,014 and the global route stage's from 1,553 to 603; both
   counts depend on the tree's arrivals and were not studied further.

@@ -94,6 +94,26 @@ export CLOCK_MACRO_HEADROOM = 150
 # picked again with the global router's wires before that stage's repair.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 
+# With CLOCK_ROUTE_BALANCE = 1 the tree is balanced again on the kept
+# global route, where the detoured lane pool nets first show
+# (runs/clock_skew_cause.rst, trial 6). The registers after the
+# CLOCK_ROUTE_PERCENTILE arrival of their clock are brought in first: a
+# late sink of a detoured net may move to a net of its gate up to
+# CLOCK_ROUTE_LEVEL ps earlier, whose driver is within CLOCK_ROUTE_REACH
+# um. The rest are then delayed into CLOCK_ROUTE_WINDOW ps below the
+# CLOCK_ROUTE_TOP arrival, in up to CLOCK_ROUTE_ROUNDS rounds. It is off
+# in the signed-off recipe: the trial was judged at global route only.
+CLOCK_ROUTE_BALANCE ?= 0
+ifeq ($(CLOCK_ROUTE_BALANCE),1)
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_post.tcl
+endif
+export CLOCK_ROUTE_ROUNDS     = 8
+export CLOCK_ROUTE_WINDOW     = 36
+export CLOCK_ROUTE_PERCENTILE = 97
+export CLOCK_ROUTE_TOP        = 99.5
+export CLOCK_ROUTE_LEVEL      = 40
+export CLOCK_ROUTE_REACH      = 40
+
 # ------------------------------------------------------------------- repair
 # Setup lost 35 ps from the tree's repair to the routed database in the
 # first run, so repair works to a margin. Slew and capacitance are
