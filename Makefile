@@ -268,17 +268,22 @@ signoff-early-top: macro-views
 .PHONY: signoff project-checks
 
 # The partition's views and sign-off run beside the top's flow, and the
-# top's sign-off beside the project's checks and the top's views: each
-# branch writes only its own folders, so the results are those of the
-# branches run one after the other. Threads: the flow's NUM_CORES plus
-# SIGNOFF_JOBS at most, and one for each view session.
-.PHONY: signoff-top-flow signoff-edit signoff-top views-top
+# top's sign-off beside the project's layout checks and the top's views:
+# each branch writes only its own folders, so the results are those of the
+# branches run one after the other. Flat timing reads the netlists and
+# parasitics that both sign-off runs write, so it runs after them. Threads:
+# the flow's NUM_CORES plus SIGNOFF_JOBS at most, and one for each view
+# session.
+.PHONY: signoff-top-flow signoff-edit signoff-top views-top layout-checks
 signoff:
 	$(MAKE) --no-print-directory finish LEVEL=wme_edit
 	$(MAKE) --no-print-directory abstract ABSTRACT_STAGE=6_final
 	$(MAKE) --no-print-directory macro-views
 	$(MAKE) --no-print-directory -j2 signoff-top-flow signoff-edit
-	$(MAKE) --no-print-directory -j3 -k signoff-top project-checks views-top
+	status=0; \
+	$(MAKE) --no-print-directory -j3 -k signoff-top layout-checks views-top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
 
 signoff-top-flow:
 	$(MAKE) --no-print-directory finish LEVEL=babol_wme
@@ -319,20 +324,30 @@ pictures:
 
 # Every check runs; the recipe fails at the end if any of them failed.
 # The top's clock report misses its budget (signoff/pending).
-PROJECT_CHECKS = "check-floorplan LEVEL=wme_edit CHECK_STAGE=3_place" \
+# Flat timing reads the sign-off runs' netlists and parasitics; the
+# layout checks read the flow's databases only.
+LAYOUT_CHECKS  = "check-floorplan LEVEL=wme_edit CHECK_STAGE=3_place" \
                  "check-floorplan LEVEL=babol_wme CHECK_STAGE=3_place" \
-                 "flat-timing" "clamp-check" "slvt-share" \
+                 "clamp-check" "slvt-share" \
                  "clock-report CLOCK_LEVELS=wme_edit CLOCK_OUT=build/clock_report/wme_edit" \
                  "clock-report CLOCK_LEVELS=babol_wme CLOCK_OUT=build/clock_report/babol_wme" \
                  "scan-sim" "reset-sim" "power-cycle-sim"
+PROJECT_CHECKS = $(LAYOUT_CHECKS) "flat-timing"
+
+define run_checks
+@failed=""; \
+for check in $(1); do \
+  $(MAKE) --no-print-directory $$check || failed="$$failed; $$check"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(2): FAIL$$failed"; exit 1; fi; \
+echo "$(2): PASS"
+endef
 
 project-checks:
-	@failed=""; \
-	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed; $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "project-checks: FAIL$$failed"; exit 1; fi; \
-	echo "project-checks: PASS"
+	$(call run_checks,$(PROJECT_CHECKS),project-checks)
+
+layout-checks:
+	$(call run_checks,$(LAYOUT_CHECKS),layout-checks)
 
 # -------------------------------------------------------------------- CI
 # Two branches side by side: the bench with its mutants and coverage on
