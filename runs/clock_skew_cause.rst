@@ -329,7 +329,8 @@ Run                       SS clk / hclk   FF clk / hclk   Pins over 60 ps  Setup
 Without the hook          114.8 / 92.6    101.0 / 79.4    78 (worst 309)   -13.6 / -25.4    441 hold (stage)
 Hook, no repair after,    94.2 / 43.6     74.7 / 40.1     49 (worst 156)   -58.2 / -23.8    53 delays, 120 removed,
 no locking                                                                                  512 hold
-Hook, every cell locked   stopped in round 2 by GRT-0116 (overflow of an incremental route)
+Hook, every cell locked   not reached     not reached     not reached      not reached      stopped in round 2 by GRT-0116
+                                                                                            (an incremental route overflowed)
 Hook, clock cells locked  48.4 / 38.2     53.0 / 31.7     36 (worst 239)   +30.2 / +6.0     85 delays, 17 removed, 4 leaves
 and repair after                                                                            rebuilt; 16 setup and 311 hold
                                                                                             buffers, 274 resized
@@ -361,7 +362,76 @@ timing or sign-off. The late branch needs a change at the tree stage: a
 ``load_clk`` branch driven from east of key RAM 1, or clock routes kept
 out of the channels between macros.
 
-8. Open
+8. Trial 7: the load key branch at the tree stage
+-------------------------------------------------
+
+The registers of ``u_lane_pool/u_gate_load`` centre on key RAM 1 (90.4,
+106.8 um in the clean placement), and the builder roots a gate's tree at
+the centre of its registers, so the root stood at the macro's south-west
+corner. With ``CLOCK_GATE_SPLIT = 1`` (flow/babol_wme/config.mk) the
+registers of a lane pool gate whose centre falls on a macro are parted at
+the macro's middle before the tree is built, and each part again until no
+centre does (clock_tree_pre.tcl). Every part but the largest gets a copy
+of the gate at its centre, on the same clock, enable and test enable. In
+the clean placement the rule finds three gates: ``load_clk`` (the 225
+registers east of the middle of key RAM 1 stay on the gate, 219 and 68 to
+the west go to two copies), ``next_clk[0]`` (two copies) and
+``g_write_data[1]`` (one copy).
+
+Two runs of ``do-4_1_cts`` and ``do-5_1_grt`` were made from the clean
+placement (the trial of runs/clean_signoff.rst) with
+``CLOCK_ROUTE_BALANCE = 1``, side by side on 2 threads each: one with all
+five copies, and one with ``CLOCK_GATE_SPLIT_MATCH`` narrowed to the load
+gate's two. They were judged as trial 6 was, with
+``make clock-report CLOCK_SPEF=global_route`` in func_on, and slack read
+from the written databases in a fresh session. Trial 6 is the last run of
+section 7.
+
+The figures of the three runs are given in the table below, at SS
+unless marked. The tree leaves are the last balance round of the tree
+stage on placement wires. Slack is read in a fresh session with the
+platform's wire model, where the flow's own log gives +30.4 / +14.5,
++30.0 / +12.3 and +30.9 / +10.7 ps at the end of the tree stage.
+
+=================================  ==============  ==============  ==============
+Figure                             Trial 6         Five copies     Load gate only
+=================================  ==============  ==============  ==============
+Tree leaves, clk (ps)              416.3 to 452.1  427.1 to 462.1  420.1 to 468.4
+Tree stage setup / hold (ps)       +0.6 / -22.2    -1.2 / -30.2    -1.7 / -16.3
+Tree stage hold buffers            3,837           4,467           3,724
+Global route clk / hclk skew       48.4 / 38.2     92.1 / 35.6     48.8 / 32.0
+Same at FF                         53.0 / 31.7     84.7 / 24.6     65.8 / 24.1
+clk mean arrival, SS / FF          502.4 / 299.4   520.5 / 321.9   563.9 / 354.5
+East load registers (177)          496.6 to 528.4  524.6 to 530.2  553.5 to 582.0
+Pins over 60 ps slew (worst)       36 (238.9)      23 (174.1)      31 (136.8)
+Global route setup / hold (ps)     +30.2 / +6.0    -3.7 / +3.4     +30.7 / +9.3
+Route stage / hook hold buffers    441 / 311       483 / 213       8 / 433
+Balance delays added / removed     85 / 17         44 / 10         93 / 11
+=================================  ==============  ==============  ==============
+
+The copies took the load gate's east registers out of the late tail in
+both runs: they are no longer the latest registers of clk, and with five
+copies they span 5.6 ps. The skew did not fall, because the router's
+detours moved to other long gated nets. With five copies the latest
+registers were three behind ``clknet_4_13_0_u_lane_pool/next_clk[1]``
+(597.9 ps, 57 ps on that net), a gate that the rule does not split, since
+its registers centre in the channel below the key RAMs. With the load
+gate alone, the stage's own route left a tail up to 594.3 ps, so the
+balance target (the 99.5th percentile) was 580.8 ps, and every other
+register was delayed up to it. The latest registers at the end were on
+a ``clk_regs`` leaf (594.3 ps) and on ``g_write_data[1]`` and
+``g_write_data[0]`` (586.9 and 585.9 ps). The clk mean arrival therefore
+rose instead of falling, by 18.1 ps with five copies and by 61.5 ps with
+the load gate alone.
+
+Neither run is better than trial 6 on the measures of section 8.1, and
+the switch stays off. The tree stage's own view (placement wires) does
+not show which nets the router will detour, as section 5 found. A split
+by the macros between a gate and its registers, rather than by the
+macro under their centre, would also take ``next_clk[1]`` (34 registers
+east of key RAM 1); it was not run.
+
+9. Open
 -------
 
 * The figures of the routed and final databases rest on the flow's

@@ -84,6 +84,16 @@ export CLOCK_TREE_FANOUT = 8
 export CLOCK_ROOT_STEP   = 60
 export CLOCK_MACRO_TAP   = 1
 
+# With CLOCK_GATE_SPLIT = 1 the registers of a lane pool clock gate that
+# centre on a macro are parted by side of the macro before the tree, each
+# part on a copy of the gate (clock_tree_pre.tcl), so that no tree root
+# stands beside a macro away from half its registers
+# (runs/clock_skew_cause.rst, trial 7). It is off in the signed-off recipe.
+CLOCK_GATE_SPLIT ?= 0
+ifeq ($(CLOCK_GATE_SPLIT),1)
+export CLOCK_GATE_SPLIT_MATCH ?= u_lane_pool/*
+endif
+
 # The feeds of the macro clock pins took 76 to 111 ps from their tree net
 # to the pin at this level (tree stage, slow corner, placement wires), and
 # the tap buffer adds one stage, so they start 150 ps early and are
