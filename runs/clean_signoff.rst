@@ -1,6 +1,7 @@
 .. ------------------------------------------------------------------------
 .. clean_signoff.rst
-.. make signoff from a fresh clone: the partition repeats, the top does not
+.. make signoff from a fresh clone: the partition repeats; the top's
+.. clean build with the fourth tree
 .. ------------------------------------------------------------------------
 
 make signoff from a fresh clone
@@ -228,3 +229,125 @@ top's tree from here on. It still misses the skew budget (section 8.1)
 by about 65 ps for clk and 43 ps for hclk at SS; the late registers are
 again gated lane-pool registers behind detoured leaf nets, whose slew the
 ECO's repair round cuts. It was not routed in detail in this trial.
+
+Clean run of e0f79ff: the fourth tree routed and signed off
+-----------------------------------------------------------
+
+``make signoff`` was run in a fresh clone of commit e0f79ff (the fourth
+tree and the global-route budget hook in the flow) with an empty build
+folder, 8 threads for the flow and 4 for each sign-off run, from
+2026-12-27 04:03 UTC. It was stopped at 04:20 by the end of a working
+session, in the top's grid stage, and started again with the same
+command in the same folder at 04:49; make redid the stage that had been
+cut off. The top's sign-off ended at 10:27.
+
+Stages, from the logs' database hashes and reports:
+
+=============================  ================================================
+Stage                          Result
+=============================  ================================================
+wme_edit, 1_synth to 6_report  every stage identical to the release build
+wme_edit sign-off              SIGNOFF PASS (27 passed)
+babol_wme, 2_1 to 3_5          identical to the earlier clean run of 2d050a1
+babol_wme 4_1_cts              identical to the fourth tree's trial
+                               (2b45b7bfc80eea5b86b7), 12 min 55 s, 3,837 hold
+                               buffers
+babol_wme 5_1_grt              log identical to the trial's apart from paths
+                               and run times (441 hold buffers, the same
+                               repair); the database hash differs
+                               (5b8d32b2 against fccb7d93), which was not
+                               read further; 20 min 55 s
+babol_wme 5_2_route            0 violations after 1 h 51 min (30.3 GB); the
+                               flow's extraction gives -87.1 ps setup at SS
+                               and -30.7 ps hold at FF
+make eco, repair round         6 clock nets over 60 ps cut behind 10 leaf
+                               buffers; 70 slew violations (6 resized, 56
+                               buffers); setup -48.1 to +15.0 ps; 235 hold
+                               buffers, hold +12.0 ps; 1,054 nets rerouted,
+                               0 violations; after rerouting -23.1 ps setup
+                               and +1.4 ps hold
+make eco, threshold round      136 cells one flavor faster, 2 slower (138
+                               swaps, no wire rerouted): +10.3 ps setup,
+                               +3.3 ps hold in the flow's extraction
+=============================  ================================================
+
+The routed database's worst setup path (flow extraction, before the ECO)
+runs from ``u_lane_pool/plan_key_q[1]`` through a buffer tree of 12, 25,
+65, 46 and 93 fanout to lane 1's ``keystream[93]``: 176 ps reach the
+first gate over the 93-sink net's wire, and the capture clock comes
+25 ps before the launch clock. The worst hold endpoints are scan inputs.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/babol_wme.toml`` (build/signoff/babol_wme of the
+clean clone) gave SIGNOFF FAIL, with 27 checks passed and two failed:
+
+* record: power 43.447 mW against the recorded 41.344 mW (release
+  1.0), outside the 2 % band. Every other recorded figure stayed inside
+  its band: setup +10.3 ps, hold +8.5 ps, cell area 10,587 um2, wire
+  length 606,690 um.
+* rtl: 3 of 6 items passed. It reported 21 registers of the RTL without
+  a partner in the netlist (``passed_context[0]`` to ``[5]``,
+  ``table_done``, ``beat_first``, ``beat_valid``, ``hrdata`` bits and
+  others), and through them 537 registers' next states, six ``hrdata``
+  outputs and two partition inputs as different. The same check passed
+  on release 1.0's databases. The names around these registers are the
+  same in both final netlists (for example ``table_write$_SDFF_PN0_``
+  drives ``table_done`` through an inverter in both). The check ran
+  for 2,937 s against 1,743 s in the release run, beside the project's
+  checks and a second sign-off run on the same machine.
+
+The figures of the passing checks:
+
+=====================================  ==========================================
+Figure                                 Clean run of e0f79ff
+=====================================  ==========================================
+Setup, SS                              +10.3 ps (key RAM 1 read data to lane 1's
+                                       keystream[63])
+Hold, FF                               +8.5 ps (a scan input of g_counter[1])
+Clock-pin slew, TT                     52.9 ps at worst, 0 of 7,749 pins over 60
+Data slew, SS                          305.6 ps at worst, no pin over 320
+IR drop                                VDD 2.024 %, VSS 1.106 %, VDD_WM 0.403 %
+                                       (limit 2.1 %)
+Power, workload at TT                  43.45 mW
+Coverage                               98.7 % lines, 98.0 % branches
+Mutants                                29 of 30, 19 of 20 in control
+Hold buffers                           4,513 (3,837 tree stage, 441 global
+                                       route, 235 ECO), against 7,137 in
+                                       release 1.0
+=====================================  ==========================================
+
+Project checks on the clean run's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan checks of both levels, clamp, SLVT share (0.75 % at the
+top, 0.64 % in the partition), the partition's clock report, scan flush
+(20 chains, 8,233 flops at the top; 2 chains, 486 flops in the
+partition), reset, power-cycle and views passed. The top's clock report
+failed as expected (signoff/pending, clock_report): clk register skew
+123.5 ps at SS and 98.9 ps at FF, hclk 100.1 and 86.6 ps, against 50;
+two macro clock pins just outside their window at SS (the head register
+file's ``rclk`` at -51.0 ps and key RAM 0 at -57.2 ps from the register
+mean, window -50 to +25 ps); tree slew 212.7 ps at ``clkbuf_delay_62/A``,
+56 of 12,209 tree pins over 60 ps at SS.
+
+Flat timing failed in the recipe of e0f79ff, which ran it beside the
+top's sign-off: that run empties its folder first, and flat timing found
+no netlist there (``FLAT_TOP_NETLIST: no file``). The recipe now runs it
+after both sign-off runs (commit 4b7aab5). ``make flat-timing`` run on the
+same build once both sign-off runs had ended passed in every mode and
+corner: setup +10.3 ps at SS, hold +8.5 ps at FF, paths across ``u_edit``
++186.1 ps setup and +37.9 ps hold at worst
+(runs/reports/flat_timing_summary_clean.txt).
+
+The rtl check again, alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/babol_wme.toml --only rtl -j 4`` on the same build
+(a second clone of e0f79ff whose build folder is the clean run's, with
+its own ``--out``) gave PASS, 6 of 6 items, in 172 s, with no point left
+unproved. So the same check on the same databases failed in the full
+run (2,937 s, beside the project's checks and another sign-off run) and
+passed alone. The cause inside the command was not read; the full run's
+figure stands as its result.

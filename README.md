@@ -23,16 +23,18 @@ the clock skew budget of section 8.1 at the top (below), which the
 sign-off command does not judge and the project's `make clock-report`
 does.
 
-A clean `make signoff` from a fresh clone does not rebuild the release's
-top (runs/clean_signoff.rst). The partition repeats stage by stage, byte
-for byte, and signs off. The release top's placement had been made on
-the partition's previous timing views, which make did not track; from
-the committed files the top's placement differs, its gated lane-counter
-branch arrives about 200 ps late once its wires are routed globally, and
-global route ends at -88.9 ps of setup and -111.5 ps of hold against
-+30.1 and +15.0 ps in the release build. The top's release databases are
-therefore the signed-off result of a recipe that no longer reproduces
-them, and a clean build's top is not signed off.
+A clean `make signoff` from a fresh clone does not yet give SIGNOFF PASS
+at the top (runs/clean_signoff.rst). The release top's placement had been
+made on the partition's previous timing views, which make did not track,
+so the committed recipe does not rebuild the release's databases. The
+clean run of e0f79ff, with the fourth clock tree, repeats the partition
+byte for byte (SIGNOFF PASS) and routes the top, which passes 27 of the
+command's checks (setup +10.3 ps at SS, hold +8.5 ps at FF, clock-pin
+slew 52.9 ps, IR drop 2.024 % on VDD) but fails two: rtl, which reported
+21 registers of the RTL without a partner in the netlist where the same
+check passed on the release's databases, and record, since the workload
+power rose from 41.34 to 43.45 mW with the new tree. The release's
+figures below therefore stay those of release 1.0.
 
 ## Targets and measured figures
 
@@ -67,66 +69,53 @@ OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 ## Status
 
-Both levels are signed off (SIGNOFF PASS, also with `--release`, at
-4f094b7). The top's last run is the third closure run
-(runs/third_closure.rst): the routed database of the second closure run,
-repaired by `make eco` in two rounds.
+Release 1.0 (4f094b7) is signed off at both levels (SIGNOFF PASS, also
+with `--release`). Its top was made by the recipe's steps run one at a
+time; one clean `make signoff` of the top is not yet signed off.
 
 Closed in this round:
 
-- Top setup: -40.6 ps at SS became +15.9 ps. The ECO's repair round
-  reaches its margin, but its router rewires the whole top, after which
-  the same key RAM read paths stood at -40 ps again. A second round on
-  the rerouted database, with the flow's extraction (which gave
-  sign-off's figure to 0.1 ps), makes cells on short paths one flavor
-  faster, same size only, and keeps every wire (`make eco-vt`).
-- Top hold: one endpoint at -3.6 ps at FF, behind a capture clock that the
-  reroute made 90 ps late, is mended in the same round by slower flavors
-  on the paths within 3 ps of hold, each kept only where setup keeps
-  10 ps: +3.1 ps.
-- Clock-pin slew at the top: 206.7 ps on 33 pins became 56.8 ps at worst.
-  The repair round cuts clock nets whose sinks stand far from their driver
-  and compares slews in ps. The last pin, at 62.1 ps, sat on a net whose
-  tree dummy load stood 41.6 um away behind 150 um of wire; the load and
-  its branch are removed by script (flow/scripts/eco_prune.tcl).
-- Data slew: none over 320 ps at any corner (1 pin at SS and 25 at FF
-  before).
-- Flat timing across both levels passes: +15.9 ps setup, +3.1 ps hold;
-  paths across `u_edit` +204.9 ps setup and +35.0 ps hold.
-- The record of sign-off figures (runs/signoff.csv) is renewed from the
-  passing run.
+- The fourth clock tree was routed and signed off in part from a clean
+  checkout (runs/clean_signoff.rst, clean run of e0f79ff): the partition
+  repeats byte for byte and passes; the top's tree stage repeats its
+  trial exactly, and the top passes 27 checks with setup +10.3 ps and
+  hold +8.5 ps after `make eco` (repair round -23.1 ps after its
+  rerouting, threshold round +10.3 ps).
+- Hold buffers at the top fell from 7,137 to 4,513, and clk register
+  skew from 205.1 to 123.5 ps at SS.
+- `make signoff` runs flat timing after both sign-off runs, which write
+  the netlists and parasitics it reads (4b7aab5).
+- CI: the top's synthesis reads a pin stub of the partition kept in the
+  repository (`flow/babol_wme/wme_edit_pins.lib`, checked against each
+  abstract run), so it runs beside the partition's flow; the top's checks
+  and early sign-off run side by side. A clean `.ci/run` took 19.9
+  minutes at 8fb0ab6 on a loaded machine.
+- A clock balance on the kept global route (flow/scripts/global_route_post.tcl,
+  `CLOCK_ROUTE_BALANCE=1`, trial 6 of runs/clock_skew_cause.rst) meets
+  the 50 ps budget at SS at global route (48.4 ps clk, 38.2 ps hclk) and
+  misses it at FF by 3.0 ps; a split of gates by macro side (trial 7)
+  did not improve on it. Both are off in the recipe: neither was routed.
 
 Open, in `signoff/pending` with its figure:
 
-- A clean `make signoff` does not rebuild a top that signs off
-  (runs/clean_signoff.rst, row clean_signoff): global route of the
-  clean top ends at -88.9 ps setup and -111.5 ps hold, from a gated
-  branch 200 ps late and the input budgets that follow one of its
-  registers. With the budgets picked again at global route
-  (flow/scripts/global_route_pre.tcl) setup reaches +29.9 ps there;
-  hold stays at -111.4 ps. With the fourth tree as well (now the
-  flow's), global route gives +18.3 ps setup and meets hold with 441
-  buffers; it has not been routed in detail and signed off.
-- The top's clock tree misses the skew budgets of section 8.1: clk
-  register skew 205.1 ps at SS and 165.9 ps at FF, hclk 87.4 ps, against
-  50 ps; the tree's own root input sees 263.0 ps of slew
-  (`make clock-report`, runs/reports/clock_report_babol_wme.txt). Four
-  tree designs missed it; the fourth, now the flow's, gives 114.8 ps and
-  92.6 ps at global route on the clean placement, set by the global
-  router's detours of a few gated lane-pool nets
-  (runs/clock_skew_cause.rst); the ECO mends slew, not skew.
-- The repair round's own timing does not survive its router, which
-  rewires the whole top (about 80 minutes); the threshold round that
-  follows closes setup and hold with what the flavors can give, and left
-  about 16 ps of setup and 3 ps of hold.
-  The router reroutes every net that has guides. A trial on the
-  partition's routed database that kept the guides of 31 changed nets
-  only, and cleared them on the rest, did not converge (9 to 45
-  violations through 35 iterations of the router's repair); it is not
-  in the flow.
-- Hold buffers: 7,137 in the final top (5,461 at the tree stage, 1,553
-  at global route, 123 in the ECO) against 5,284 in the first top run,
-  mostly on scan shift links (signoff/pending, hold_buffers).
+- The clean top's sign-off fails rtl and record (row clean_signoff).
+  rtl reported 21 registers of the RTL without a partner (for example
+  `passed_context`, `table_done`, `beat_first`, `beat_valid`) and, through
+  them, 537 next states, six `hrdata` outputs and two partition inputs as
+  different; the same check passed on release 1.0's databases, whose
+  register names around them are the same. record fails on power
+  (43.447 mW against 41.344 mW recorded); the record is renewed only from
+  a passing run.
+- The top's clock tree misses the skew budgets of section 8.1 (row
+  clock_report): clk 123.5 ps at SS and 98.9 ps at FF, hclk 100.1 and
+  86.6 ps, against 50 ps, on the clean run; tree slew 212.7 ps at
+  `clkbuf_delay_62/A`. The skew is set by the global router's detours of
+  a few gated lane-pool nets (runs/clock_skew_cause.rst).
+- Hold buffers: 4,513 in the clean run, mostly on scan shift links, where
+  the target was to cut the 5,284 of the first run several times over
+  (row hold_buffers).
+- The ECO's repair round reroutes the whole top (about 80 minutes), so its
+  own timing does not survive; the threshold round closes what is left.
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on the final databases.
