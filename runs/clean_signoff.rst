@@ -349,5 +349,13 @@ The rtl check again, alone
 its own ``--out``) gave PASS, 6 of 6 items, in 172 s, with no point left
 unproved. So the same check on the same databases failed in the full
 run (2,937 s, beside the project's checks and another sign-off run) and
-passed alone. The cause inside the command was not read; the full run's
-figure stands as its result.
+passed alone. A second full run on the same build,
+``signoff run signoff/babol_wme.toml --record -j 2`` with its own
+``--out``, started to renew the power record, failed rtl the same way
+(3 of 6 items, 537 next states, 5,026 s); its other checks up to then
+passed, and it had not ended when this record was written. So the full
+run fails rtl on these databases each time and the check alone passes;
+in release 1.0 the full run passed it. Which netlist or step differs
+between the two ways of running the check was not read, and no small
+case shows the command wrong, so the full run's FAIL stands as the
+result (signoff/pending, row clean_signoff).

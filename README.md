@@ -89,7 +89,8 @@ Closed in this round:
   repository (`flow/babol_wme/wme_edit_pins.lib`, checked against each
   abstract run), so it runs beside the partition's flow; the top's checks
   and early sign-off run side by side. A clean `.ci/run` took 19.9
-  minutes at 8fb0ab6 on a loaded machine.
+  minutes at 8fb0ab6 on a loaded machine and 17.9 minutes (1,076 s) at
+  2c1a40c beside one 2-thread sign-off run.
 - A clock balance on the kept global route (flow/scripts/global_route_post.tcl,
   `CLOCK_ROUTE_BALANCE=1`, trial 6 of runs/clock_skew_cause.rst) meets
   the 50 ps budget at SS at global route (48.4 ps clk, 38.2 ps hclk) and
@@ -103,9 +104,11 @@ Open, in `signoff/pending` with its figure:
   `passed_context`, `table_done`, `beat_first`, `beat_valid`) and, through
   them, 537 next states, six `hrdata` outputs and two partition inputs as
   different; the same check passed on release 1.0's databases, whose
-  register names around them are the same. record fails on power
-  (43.447 mW against 41.344 mW recorded); the record is renewed only from
-  a passing run.
+  register names around them are the same. A second full run failed it
+  the same way, while `signoff run ... --only rtl` on the same databases
+  passes; the cause was not read. record fails on power (43.447 mW
+  against 41.344 mW recorded); the record is renewed only from a passing
+  run.
 - The top's clock tree misses the skew budgets of section 8.1 (row
   clock_report): clk 123.5 ps at SS and 98.9 ps at FF, hclk 100.1 and
   86.6 ps, against 50 ps, on the clean run; tree slew 212.7 ps at
