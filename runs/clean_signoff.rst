@@ -24,21 +24,21 @@ Each stage's log gives the first 20 hex digits of its database's SHA-1.
 The release build is the one that the sign-off records of release 1.0
 name (build/flow/wme_edit, build/flow/babol_wme).
 
-=====================  =========================  =========================  ==============
-Level, stages          Clean run                  Release build              Duration here
-=====================  =========================  =========================  ==============
-wme_edit, 1_synth to   every stage identical      (same)                     about 13 min
+========================  ============================  ============================  ===============
+Level, stages             Clean run                     Release build                 Duration here
+========================  ============================  ============================  ===============
+wme_edit, 1_synth to      every stage identical         (same)                        about 13 min
 6_report
-wme_edit views and     SIGNOFF PASS (27 passed),  SIGNOFF PASS (release run) 16 min from the
-sign-off               setup +64.0 ps SS, hold                               start
-                       +12.3 ps FF
-babol_wme 2_1 to 3_2   identical                  (same)                     3 min
+wme_edit views and        SIGNOFF PASS (27 passed),     SIGNOFF PASS (release run)    16 min from the
+sign-off                  setup +64.0 ps SS, hold                                     start
+                          +12.3 ps FF
+babol_wme 2_1 to 3_2      identical                     (same)                        3 min
 (floorplan, I/O)
-babol_wme 3_3_place_gp fe136e9de0309633d43a       7a25aa8ca8dc5e23aa76       6 min
-babol_wme 3_5_place_dp b2d9d8c35c0cafe497ee       794a0b0fa5a955049c37       2.5 min
-babol_wme 4_1_cts      3f299d281536f1b2e769       5fa9c802e68779372227       14 min
-babol_wme 5_1_grt      e2da52d4acd730cd8436       90f25f9549932b018931       47 min
-=====================  =========================  =========================  ==============
+babol_wme 3_3_place_gp    fe136e9de0309633d43a          7a25aa8ca8dc5e23aa76          6 min
+babol_wme 3_5_place_dp    b2d9d8c35c0cafe497ee          794a0b0fa5a955049c37          2.5 min
+babol_wme 4_1_cts         3f299d281536f1b2e769          5fa9c802e68779372227          14 min
+babol_wme 5_1_grt         e2da52d4acd730cd8436          90f25f9549932b018931          47 min
+========================  ============================  ============================  ===============
 
 Why the top's placement differs
 -------------------------------
