@@ -111,9 +111,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 # late sink of a detoured net may move to a net of its gate up to
 # CLOCK_ROUTE_LEVEL ps earlier, whose driver is within CLOCK_ROUTE_REACH
 # um. The rest are then delayed into CLOCK_ROUTE_WINDOW ps below the
-# CLOCK_ROUTE_TOP arrival, in up to CLOCK_ROUTE_ROUNDS rounds. It is off
-# in the signed-off recipe: the trial was judged at global route only.
-CLOCK_ROUTE_BALANCE ?= 0
+# CLOCK_ROUTE_TOP arrival, in up to CLOCK_ROUTE_ROUNDS rounds. It is on
+# in the recipe from the fifth tree on; the fourth tree (the clean run of
+# runs/clean_signoff.rst) ran without it.
+CLOCK_ROUTE_BALANCE ?= 1
 ifeq ($(CLOCK_ROUTE_BALANCE),1)
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/global_route_post.tcl
 endif
