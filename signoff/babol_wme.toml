@@ -4,7 +4,12 @@
 # ------------------------------------------------------------------------
 include = ["signoff/babol_wme.limits.toml", "signoff/babol_wme.sources.toml"]
 design  = "design.json"
-patience = 4
+# Every tool's time-out is multiplied by this. The rtl check's first
+# proof ended at about 40 minutes in both full runs of e0f79ff (patience
+# 4), beside drc and the other checks, and its fallback reading then
+# failed; alone it proves every point in 3 minutes, and beside drc alone
+# in 21 (runs/clean_signoff.rst, the rtl check under load).
+patience = 12
 
 [files]
 # The netlist after scan enables are connected (flow/scripts/scan_insert.tcl)

@@ -84,6 +84,14 @@ export CLOCK_TREE_FANOUT = 8
 export CLOCK_ROOT_STEP   = 60
 export CLOCK_MACRO_TAP   = 1
 
+# With CLOCK_RECENTRE set, a tree buffer farther than that many um from
+# the centre of its loads moves there after the tree, from the leaves up
+# (clock_tree_post.tcl), up to CLOCK_RECENTRE_LEVELS levels above the
+# registers: the builder left lane counter leaf buffers 40 to 80 um from
+# their registers. 0 leaves the builder's places.
+export CLOCK_RECENTRE        ?= 0
+export CLOCK_RECENTRE_LEVELS ?= 1
+
 # With CLOCK_GATE_SPLIT = 1 the registers of a lane pool clock gate that
 # centre on a macro are parted by side of the macro before the tree, each
 # part on a copy of the gate (clock_tree_pre.tcl), so that no tree root

@@ -192,6 +192,104 @@ foreach net [$block getNets] {
 }
 puts "clock_tree_post: $isolated tree nets hand their registers to a leaf buffer of their own"
 
+# -------------------------------------------------------------- recentre
+# The builder puts each buffer of a clock's H-tree on a branch point of
+# that clock's whole sink box. The registers of a lane counter clock lie
+# in islands on both sides of the key RAMs, so 14 of their leaf buffers
+# stood 40 to 80 um from the six registers they drive, in the empty
+# middle (tree stage of the clean run of e0f79ff), and the routed leaf
+# wires carried the worst clock-pin slew. With CLOCK_RECENTRE set, every
+# tree buffer up to CLOCK_RECENTRE_LEVELS levels above the registers that
+# stands farther than that many um from the centre of its loads is moved
+# to that centre, from the leaves up, so that a parent follows its moved
+# children. Buffers that feed macros or the partition stay where their
+# own code put them. The balance below then measures the new wires.
+if { [info exists ::env(CLOCK_RECENTRE)] && $::env(CLOCK_RECENTRE) > 0 } {
+  set recentre_limit [expr { $::env(CLOCK_RECENTRE) * [$block getDbUnitsPerMicron] }]
+
+  # Tree buffers with their load pins, and their height above the
+  # registers: a buffer's height is one more than its highest buffer load.
+  set tree_buffers {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne [$buffer_master getName] } {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    if { [string match clkbuf_macro_* [$inst getName]] || [string match clkbuf_tap_* [$inst getName]] } {
+      continue
+    }
+    dict set tree_buffers [$inst getName] $inst
+  }
+  set height {}
+  proc tree_height { inst } {
+    upvar 1 height height tree_buffers tree_buffers
+    set name [$inst getName]
+    if { [dict exists $height $name] } {
+      return [dict get $height $name]
+    }
+    set level 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [dict exists $tree_buffers [$load getName]] } {
+        set level [expr { max($level, [tree_height $load] + 1) }]
+      }
+    }
+    dict set height $name $level
+    return $level
+  }
+  set order {}
+  dict for { name inst } $tree_buffers {
+    lappend order [list [tree_height $inst] $inst]
+  }
+
+  set recentred 0
+  set skipped 0
+  foreach entry [lsort -integer -index 0 $order] {
+    if { [lindex $entry 0] > $::env(CLOCK_RECENTRE_LEVELS) } {
+      continue
+    }
+    set inst [lindex $entry 1]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    set block_load 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set block_load 1
+        break
+      }
+      lassign [sink_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if { $block_load || $loads == 0 } {
+      incr skipped
+      continue
+    }
+    set centre_x [expr { $sum_x / $loads }]
+    set centre_y [expr { $sum_y / $loads }]
+    lassign [$inst getLocation] x y
+    if { abs($centre_x - $x) + abs($centre_y - $y) > $recentre_limit } {
+      $inst setLocation $centre_x $centre_y
+      $inst setPlacementStatus PLACED
+      incr recentred
+    }
+  }
+  puts "clock_tree_post: $recentred tree buffers over $::env(CLOCK_RECENTRE) um from their loads moved to them\
+    ($skipped feeding blocks or nothing left in place)"
+}
+
 # ------------------------------------------------------------ port feed
 # The builder leaves the wire from a clock port to its root buffers to
 # the port's driver, the SDC's BUFx2: 80 to 150 um at the top, with
