@@ -359,3 +359,40 @@ in release 1.0 the full run passed it. Which netlist or step differs
 between the two ways of running the check was not read, and no small
 case shows the command wrong, so the full run's FAIL stands as the
 result (signoff/pending, row clean_signoff).
+
+The rtl check under load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check's own folders were read from outside (file times, the
+Yosys scripts it wrote, the ABC command lines, report.json), on the
+clean run's build; nothing of the command was changed or wrapped. Each
+run below had its own ``--out``; the last five ran beside the flow runs
+of the next tree (8 and 4 threads):
+
+================================  ======  ========  ==========================
+Run (``signoff run ... -j N``)    Result  rtl time  rtl's last ABC call
+================================  ======  ========  ==========================
+full run of ``make signoff``      FAIL    2,937 s   ``-C 100``, after a third
+(-j 4)                                              reading (read_slang,
+                                                    optimised)
+full run, ``--record -j 2``       FAIL    5,026 s   same
+``--only rtl -j 4``               PASS    172 s     one call, ``-C 3000``
+same, again                       PASS    168 s     one call, ``-C 3000``
+``--only rtl,equiv -j 2``         PASS    161 s     one call, ``-C 3000``
+``--only rtl,mutants -j 4``       PASS    145 s     one call, ``-C 3000``
+``--only lock,design,rtl -j 4``   PASS    169 s     one call, ``-C 3000``
+``--only rtl,drc -j 2``           PASS    1,259 s   many calls, ``-C 100``
+================================  ======  ========  ==========================
+
+In both full runs the check wrote its first two readings within two
+minutes of its start, and its third reading (read_slang with Yosys's
+optimisation) 39 and 48 minutes after it. With that reading, 21
+registers of the RTL, such as ``passed_context``, had no partner, and
+the check's note puts every difference through them. Beside drc alone, the check took the same slow path of
+many ABC calls at the lower conflict limit and still finished its first
+reading's proof in 21 minutes. So on these databases the check passes
+wherever its first reading's proof can end, and the full runs ended it
+at about 40 minutes with ``patience = 4``. The top's patience is now 12
+(signoff/babol_wme.toml), which multiplies each time-out; whether the
+first reading then ends inside it in a full run is shown only by the
+next full run.

@@ -431,8 +431,69 @@ by the macros between a gate and its registers, rather than by the
 macro under their centre, would also take ``next_clk[1]`` (34 registers
 east of key RAM 1); it was not run.
 
-9. Open
--------
+9. Trial 8: leaf buffers moved to their registers
+-------------------------------------------------
+
+The slew of trial 6 sits on the lane counter clocks. In the clean
+placement's tree database (4_1_cts.odb of the clean run of e0f79ff), 14
+leaf buffers of ``u_lane_pool/next_clk[0]`` and ``next_clk[1]`` stand 23
+to 80 um from the middle of the box of the six registers each drives,
+most of them beside their parent buffer: ``clkbuf_5_29__f_u_lane_pool/next_clk[1]`` at (91.4,
+98.8) drives six ``g_counter[1].next_q`` registers at x 131 to 142, y 127
+to 129. The registers of these clocks lie in islands on both sides of
+the key RAMs, and the places suggest that the builder set the buffers on
+branch points of each clock's whole sink box; its code was not read. The routed leaf wire then carried the worst clock-pin slew of
+trial 6 (238.9 ps at ``g_counter[1].next_q[104]/CLK``, SS). Of the 1,177
+leaf nets that drive registers only, 15 have their driver more than 20 um
+from the middle of their sinks' box: those 14 and one leaf of the flow's
+own (``clknet_leaf_own_4``).
+
+With ``CLOCK_RECENTRE = 15`` (flow/babol_wme/config.mk), a tree buffer up
+to ``CLOCK_RECENTRE_LEVELS`` levels above the registers that stands more
+than 15 um from the centre of its loads is moved there after the
+builder's tree and the flow's leaf split, ahead of the balance
+(flow/scripts/clock_tree_post.tcl). Macro and partition feeds stay. Two
+runs of ``do-4_1_cts`` and ``do-5_1_grt`` from the clean placement
+(3_place.odb of the clean run of e0f79ff), 4 threads, outside the
+repository's build folder, with ``CLOCK_ROUTE_BALANCE = 1``:
+
+* Every level moved: 98 buffers moved, and the tree stage's clk leaves
+  spread from 492.7 to 546.7 ps after the balance, against 416.3 to
+  452.1 ps without the move; the root feed grew from 103.3 to 145.2 um.
+  The run was stopped at the tree stage.
+* Leaves only (``CLOCK_RECENTRE_LEVELS = 1``): 16 leaf buffers moved; the
+  tree stage's leaves spread from 416.3 to 452.3 ps. Judged at global
+  route as trial 6 was, with ``make clock-report CLOCK_SPEF=global_route``
+  in func_on, and slack read from the written database in a fresh
+  session. Trial 6 is the same stage of the next routed run (8 threads,
+  identical to trial 6's figures):
+
+=================================  ==============  ==============
+Figure, global route               Trial 6         Trial 8
+=================================  ==============  ==============
+SS clk / hclk register skew (ps)   48.4 / 38.2     47.5 / 40.3
+FF clk / hclk register skew (ps)   53.0 / 31.7     43.5 / 36.9
+clk mean arrival, SS / FF (ps)     502.4 / 299.4   479.1 / 288.7
+Worst register clock-pin slew, SS  238.9 ps        105.7 ps
+Tree pins over 60 ps, SS / FF      36 / 30         28 / 27
+Worst tree pin slew, SS            238.9 ps        143.4 ps (a
+                                                   ``load_clk`` leaf
+                                                   buffer's input)
+Setup / hold (ps)                  +30.2 / +6.0    +30.2 / +15.0
+Hold buffers, tree stage / route   3,837 / 311     3,834 / 287
+Balance delays added / removed     85 / 17         70 / 27
+=================================  ==============  ==============
+
+Trial 8 meets the 50 ps budget at both corners at global route, lowers
+the insertion delay by 23 ps at SS, and cuts the worst clock-pin slew at
+a register by more than half. The clock-tree slew limit is still missed
+on 28 pins, now mostly at the inputs of ``load_clk`` leaf buffers whose
+feed nets are long. The move is on in the recipe from the sixth tree
+on. It was not routed in detail: the next routed run (trial 6's tree,
+runs/clean_signoff.rst) held the machine's memory for detailed routing.
+
+10. Open
+--------
 
 * The figures of the routed and final databases rest on the flow's
   extraction, not on sign-off's.
@@ -440,7 +501,8 @@ east of key RAM 1); it was not run.
   69.3 ps of hclk skew there for the final database.
 * The trials stopped at the global route stage, and trial 0's global
   route was judged at SS only. Trial 1's tree was routed in the clean
-  run of runs/clean_signoff.rst; trial 6 was not routed.
+  run of runs/clean_signoff.rst, trial 6's in the next one; trial 8 was
+  not routed.
 * The changes of trial 1 also lowered the tree stage's hold buffers from
   5,461 to 4,014 and the global route stage's from 1,553 to 603; both
   counts depend on the tree's arrivals and were not studied further.

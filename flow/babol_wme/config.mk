@@ -87,9 +87,11 @@ export CLOCK_MACRO_TAP   = 1
 # With CLOCK_RECENTRE set, a tree buffer farther than that many um from
 # the centre of its loads moves there after the tree, from the leaves up
 # (clock_tree_post.tcl), up to CLOCK_RECENTRE_LEVELS levels above the
-# registers: the builder left lane counter leaf buffers 40 to 80 um from
-# their registers. 0 leaves the builder's places.
-export CLOCK_RECENTRE        ?= 0
+# registers: the builder left lane counter leaf buffers 23 to 80 um from
+# their registers. 0 leaves the builder's places. Leaves only: with every
+# level moved, the tree stage's clk leaves spread from 492.7 to 546.7 ps
+# against 416.3 to 452.1 (runs/clock_skew_cause.rst, trial 8).
+export CLOCK_RECENTRE        ?= 15
 export CLOCK_RECENTRE_LEVELS ?= 1
 
 # With CLOCK_GATE_SPLIT = 1 the registers of a lane pool clock gate that

@@ -193,11 +193,11 @@ foreach net [$block getNets] {
 puts "clock_tree_post: $isolated tree nets hand their registers to a leaf buffer of their own"
 
 # -------------------------------------------------------------- recentre
-# The builder puts each buffer of a clock's H-tree on a branch point of
-# that clock's whole sink box. The registers of a lane counter clock lie
-# in islands on both sides of the key RAMs, so 14 of their leaf buffers
-# stood 40 to 80 um from the six registers they drive, in the empty
-# middle (tree stage of the clean run of e0f79ff), and the routed leaf
+# The registers of a lane counter clock lie in islands on both sides of
+# the key RAMs, and 14 of their leaf buffers stood 23 to 80 um from the
+# six registers they drive, most beside their parent buffer (tree stage
+# of the clean run of e0f79ff), as if placed on a branch point of the
+# clock's whole sink box rather than at their own sinks. The routed leaf
 # wires carried the worst clock-pin slew. With CLOCK_RECENTRE set, every
 # tree buffer up to CLOCK_RECENTRE_LEVELS levels above the registers that
 # stands farther than that many um from the centre of its loads is moved

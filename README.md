@@ -95,7 +95,20 @@ Closed in this round:
   `CLOCK_ROUTE_BALANCE=1`, trial 6 of runs/clock_skew_cause.rst) meets
   the 50 ps budget at SS at global route (48.4 ps clk, 38.2 ps hclk) and
   misses it at FF by 3.0 ps; a split of gates by macro side (trial 7)
-  did not improve on it. Both are off in the recipe: neither was routed.
+  did not improve on it. The balance is on in the recipe (1d72ccd), and
+  its tree is being routed in the run that runs/clean_signoff.rst
+  describes last.
+- Lane counter leaf buffers stood up to 80 um from their registers after
+  the tree builder; moving each leaf buffer that stands over 15 um from
+  the centre of its registers there (`CLOCK_RECENTRE`, trial 8 of
+  runs/clock_skew_cause.rst) gives, at global route with the balance,
+  47.5 and 40.3 ps of clk and hclk skew at SS, 43.5 and 36.9 ps at FF,
+  the worst register clock-pin slew 105.7 ps at SS (238.9 before), setup
+  +30.2 ps and hold +15.0 ps. It is on in the recipe; it was not routed.
+- The top's sign-off patience is 12 (4 before): the rtl check passes
+  alone in under 3 minutes and beside drc alone in 21, while in both
+  full runs of e0f79ff its first proof ended near 40 minutes and its
+  fallback failed (runs/clean_signoff.rst, the rtl check under load).
 
 Open, in `signoff/pending` with its figure:
 
@@ -106,7 +119,9 @@ Open, in `signoff/pending` with its figure:
   different; the same check passed on release 1.0's databases, whose
   register names around them are the same. A second full run failed it
   the same way, while `signoff run ... --only rtl` on the same databases
-  passes; the cause was not read. record fails on power (43.447 mW
+  passes, alone and beside any one other check tried. Both full runs
+  left the check's first proof near 40 minutes, and the patience is now
+  12; no full run has shown that yet. record fails on power (43.447 mW
   against 41.344 mW recorded); the record is renewed only from a passing
   run.
 - The top's clock tree misses the skew budgets of section 8.1 (row
