@@ -313,9 +313,10 @@ IR drop                                VDD 2.024 %, VSS 1.106 %, VDD_WM 0.403 %
 Power, workload at TT                  43.45 mW
 Coverage                               98.7 % lines, 98.0 % branches
 Mutants                                29 of 30, 19 of 20 in control
-Hold buffers                           4,513 (3,837 tree stage, 441 global
-                                       route, 235 ECO), against 7,137 in
-                                       release 1.0
+Hold buffers                           4,727 in the final database, against
+                                       7,137 in release 1.0's; the stages'
+                                       logs report 3,837 (tree stage), 441
+                                       (global route) and 235 (ECO)
 =====================================  ==========================================
 
 Project checks on the clean run's databases

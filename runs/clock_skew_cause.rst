@@ -480,7 +480,7 @@ Worst tree pin slew, SS            238.9 ps        143.4 ps (a
                                                    ``load_clk`` leaf
                                                    buffer's input)
 Setup / hold (ps)                  +30.2 / +6.0    +30.2 / +15.0
-Hold buffers, tree stage / route   3,837 / 311     3,834 / 287
+Hold buffers in the database       4,803           4,730
 Balance delays added / removed     85 / 17         70 / 27
 =================================  ==============  ==============
 

@@ -19,4 +19,4 @@ top-third,4f094b7,babol_wme,6_final,0.016,0.000,0.003,0,0,10613,83055,"make eco 
 clean-top,2d050a1,babol_wme,5_1_grt,-0.089,n/a,-0.111,0,n/a,n/a,n/a,"make signoff from a fresh clone: partition identical stage by stage and SIGNOFF PASS (setup +64.0 ps, hold +12.3 ps); top placement differs from the release build (placed there on the partition's previous views); global route repair stopped at -88.9 ps setup on 196 endpoints and -111.5 ps hold (352 hold buffers); stopped during detailed routing; runs/clean_signoff.rst"
 clean-top-grt-budgets,e6d73af,babol_wme,5_1_grt,0.000,n/a,-0.111,0,n/a,n/a,n/a,"do-5_1_grt on the clean run's tree database with flow/scripts/global_route_pre.tcl (port budgets picked again with the guides' parasitics): setup +29.9 ps after repair (margin 30), hold -111.4 ps (RSZ-0064, 31 endpoints below 0, scan inputs of g_counter[1]), 308 hold buffers; runs/clean_signoff.rst"
 clean-top-fourth-tree,56a66ae,babol_wme,5_1_grt,0.000,n/a,0.015,0,n/a,n/a,n/a,"do-4_1_cts and do-5_1_grt on the clean run's placement with the fourth tree (runs/clock_skew_cause.rst trial 1) and the global-route budget hook: tree stage +30.4/+14.5 ps with 3,837 hold buffers, global route +18.3 ps setup (3 endpoints inside the 30 ps margin), hold margin met with 441 buffers; clk/hclk skew 114.8/92.6 ps SS at global route; committed as the top's tree; runs/clean_signoff.rst"
-clean-top-e0f79ff,e0f79ff,babol_wme,6_final,0.010,0.000,0.008,0,0,10587,83055,"make signoff from a fresh clone of e0f79ff (fourth tree, global-route budget hook): partition identical to the release build and SIGNOFF PASS; top routed (-87.1 ps setup, -30.7 ps hold with the flow's extraction), make eco repair round (+15.0/+12.0 ps before rerouting, -23.1/+1.4 after, 235 hold buffers) and threshold round (138 swaps); SIGNOFF FAIL on rtl (21 RTL registers without a partner, 537 next states differ; passed on release 1.0) and record (power 43.447 mW against 41.344); 27 checks pass: setup +10.3 ps SS, hold +8.5 ps FF, clock-pin slew 52.9 ps TT, IR VDD 2.024 % VSS 1.106 % VDD_WM 0.403 %, mutants 29/30 and 19/20, coverage 98.7/98.0 %; 4,513 hold buffers; make clock-report clk 123.5/98.9 ps, hclk 100.1/86.6 ps SS/FF; runs/clean_signoff.rst"
+clean-top-e0f79ff,e0f79ff,babol_wme,6_final,0.010,0.000,0.008,0,0,10587,83055,"make signoff from a fresh clone of e0f79ff (fourth tree, global-route budget hook): partition identical to the release build and SIGNOFF PASS; top routed (-87.1 ps setup, -30.7 ps hold with the flow's extraction), make eco repair round (+15.0/+12.0 ps before rerouting, -23.1/+1.4 after, 235 hold buffers) and threshold round (138 swaps); SIGNOFF FAIL on rtl (21 RTL registers without a partner, 537 next states differ; passed on release 1.0) and record (power 43.447 mW against 41.344); 27 checks pass: setup +10.3 ps SS, hold +8.5 ps FF, clock-pin slew 52.9 ps TT, IR VDD 2.024 % VSS 1.106 % VDD_WM 0.403 %, mutants 29/30 and 19/20, coverage 98.7/98.0 %; 4,727 hold buffers in the final database; make clock-report clk 123.5/98.9 ps, hclk 100.1/86.6 ps SS/FF; runs/clean_signoff.rst"

@@ -81,7 +81,8 @@ Closed in this round:
   trial exactly, and the top passes 27 checks with setup +10.3 ps and
   hold +8.5 ps after `make eco` (repair round -23.1 ps after its
   rerouting, threshold round +10.3 ps).
-- Hold buffers at the top fell from 7,137 to 4,513, and clk register
+- Hold buffers at the top fell from 7,137 to 4,727 (instances in each
+  final database), and clk register
   skew from 205.1 to 123.5 ps at SS.
 - `make signoff` runs flat timing after both sign-off runs, which write
   the netlists and parasitics it reads (4b7aab5).
@@ -129,7 +130,8 @@ Open, in `signoff/pending` with its figure:
   86.6 ps, against 50 ps, on the clean run; tree slew 212.7 ps at
   `clkbuf_delay_62/A`. The skew is set by the global router's detours of
   a few gated lane-pool nets (runs/clock_skew_cause.rst).
-- Hold buffers: 4,513 in the clean run, mostly on scan shift links, where
+- Hold buffers: 4,727 in the clean run's final database, mostly on scan
+  shift links, where
   the target was to cut the 5,284 of the first run several times over
   (row hold_buffers).
 - The ECO's repair round reroutes the whole top (about 80 minutes), so its
