@@ -52,6 +52,10 @@ export MACRO_ROWS_HALO_Y = 1
 # clk chains on scan_in[15:0], hclk chains on scan_in[17:16]; the
 # partition's own chains come through scan_in[19:18] in the RTL.
 export SCAN_CHAINS = clk:16 hclk:2
+# Flops along a chain are grouped by clock gate in windows of this many
+# um, so that fewer shift links cross between gated subtrees
+# (scan_stitch.tcl); 0 keeps the plain order.
+export SCAN_GATE_WINDOW ?= 0
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY                 = 0.62

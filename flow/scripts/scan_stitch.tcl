@@ -118,6 +118,52 @@ proc split_even { items parts } {
   return $groups
 }
 
+# Along each half stripe the flops are taken in windows of SCAN_GATE_WINDOW
+# um, and inside a window grouped by their nearest clock gate, the gate
+# that ended the last window first. A link between two gates crosses two
+# subtrees of the clock, whose skew the shift path must cover with hold
+# buffers: in the route stage of trial 8 (runs/clock_skew_cause.rst),
+# 1,139 of 7,729 shift links joined two gates and carried 1,725 hold
+# buffers, against 1,853 on the other 6,590. In those places, windows of
+# 10 um cut such links from 1,431 to 443 for 4 % more shift wire. 0 keeps
+# the plain order.
+proc group_by_gate { ordered window } {
+  if { $window <= 0 } {
+    return $ordered
+  }
+  set result {}
+  set last ""
+  set count [llength $ordered]
+  set index 0
+  while { $index < $count } {
+    set key [expr { [inst_y [lindex $ordered $index]] / $window }]
+    set gates {}
+    set members [dict create]
+    while { $index < $count && [inst_y [lindex $ordered $index]] / $window == $key } {
+      set inst [lindex $ordered $index]
+      set gate [nearest_clock_gate [$inst findITerm CLK]]
+      if { ![dict exists $members $gate] } {
+        lappend gates $gate
+      }
+      dict lappend members $gate $inst
+      incr index
+    }
+    set first [lsearch -exact $gates $last]
+    if { $first > 0 } {
+      set gates [linsert [lreplace $gates $first $first] 0 $last]
+    }
+    foreach gate $gates {
+      set result [concat $result [dict get $members $gate]]
+    }
+    set last [lindex $gates end]
+  }
+  return $result
+}
+set gate_window 0
+if { [info exists ::env(SCAN_GATE_WINDOW)] } {
+  set gate_window [expr { int($::env(SCAN_GATE_WINDOW) * [$block getDbUnitsPerMicron]) }]
+}
+
 set order_of_chain [dict create]
 foreach port [lsort -unique $chains] {
   set chain_numbers [lsearch -all -exact $chains $port]
@@ -131,7 +177,8 @@ foreach port [lsort -unique $chains] {
   foreach number $chain_numbers stripe $stripes {
     lassign [split_even $stripe 2] west east
     dict set order_of_chain $number [concat \
-      [lsort -command by_y $west] [lsort -decreasing -command by_y $east]]
+      [group_by_gate [lsort -command by_y $west] $gate_window] \
+      [group_by_gate [lsort -decreasing -command by_y $east] $gate_window]]
   }
 }
 
@@ -185,7 +232,14 @@ foreach number [lsort -integer [dict keys $order_of_chain]] {
   set scan_in  [chain_port $block "scan_in\[$number\]" INPUT]
   set scan_out [chain_port $block "scan_out\[$number\]" OUTPUT]
   set previous [$scan_in getNet]
+  set previous_gate ""
+  set gate_changes 0
   foreach inst $order {
+    set gate [nearest_clock_gate [$inst findITerm CLK]]
+    if { $previous_gate ne "" && $gate ne [lindex $previous_gate 0] } {
+      incr gate_changes
+    }
+    set previous_gate [list $gate]
     set si [$inst findITerm SI]
     if { [$si getNet] ne "NULL" } {
       $si disconnect
@@ -199,6 +253,6 @@ foreach number [lsort -integer [dict keys $order_of_chain]] {
   foreach inst $order {
     puts $report "  [$inst getName]"
   }
-  puts "scan_stitch: chain $number on [lindex $chains $number], $length flops"
+  puts "scan_stitch: chain $number on [lindex $chains $number], $length flops, $gate_changes links between clock gates"
 }
 close $report

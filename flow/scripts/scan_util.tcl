@@ -119,6 +119,31 @@ proc clock_source_port { iterm } {
   return ""
 }
 
+# Clock gate nearest a register pin, through buffers and inverters; empty
+# when the pin's clock comes straight from a port.
+proc nearest_clock_gate { iterm } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [is_clock_gate $master] } {
+      return [$inst getName]
+    } elseif { [is_buffer_or_inverter $master] } {
+      set iterm [single_input $inst]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Register whose output reaches this net through buffers and inverters
 proc source_register { net } {
   for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
