@@ -106,3 +106,48 @@ tried, and the count stays open (signoff/pending, row hold_buffers, a
 row of the project's own: no check of the command judges it).
 
 The routed figures of ``make clock-report`` are in runs/closure_top.rst.
+
+Shift links between clock gates
+-------------------------------
+
+In the globally routed database of trial 8 (runs/clock_skew_cause.rst,
+section 9), 4,730 hold buffers stand in the database. Counted by the
+flops that each shift link joins, traced through buffers to the nearest
+clock gate of each (one OpenROAD session, outside the repository):
+
+================================  ========  ========================  ============
+Shift links                       Count     With a hold buffer        Hold buffers
+================================  ========  ========================  ============
+Both flops below the same gate    6,590     1,573                     1,853
+Flops below two different gates   1,139     996                       1,725
+================================  ========  ========================  ============
+
+So 3,578 of the 4,730 buffers are on shift links, and a link between two
+of the 23 clock subtrees (21 gates and the two ports) needs one nine
+times out of ten. The stitch now can group a chain's flops by gate in
+windows along its stripe (``SCAN_GATE_WINDOW``, flow/scripts/scan_stitch.tcl),
+which on these places cut such links from 1,431 to 443 with 10 um windows
+for 4 % more shift wire (the count of 1,431 is the plain order on the
+routed places; the stitch runs on the earlier places of the first global
+placement, where it made 1,139).
+
+Trial 9 ran the top from that placement step (``do-3_1_place_gp_skip_io``
+to ``do-5_1_grt``, 4 threads, outside the repository's build folder) with
+``SCAN_GATE_WINDOW = 10`` and the recipe of trial 8:
+
+=====================================  ================  ================
+Figure                                 Trial 8           Trial 9
+=====================================  ================  ================
+Links between gates (stitch)           1,139             375
+Tree stage: setup / hold after repair  +30.5 / +14.5 ps  -3.9 / +9.4 ps
+Tree stage hold buffers (log)          3,834             3,265
+Global route: setup / hold at the end  +30.2 / +15.0 ps  -76.8 / -5.8 ps
+Hold buffers in the database           4,730             4,584
+=====================================  ================  ================
+
+The stitch runs before the last global placement, which then places the
+flops along their new chains: the tree stage needed 569 fewer hold
+buffers, but setup missed from the tree stage on, and global route
+added 960 more hold buffers while ending 77 ps short of setup. The
+option stays off (``SCAN_GATE_WINDOW = 0``). Restitching after the last
+placement, so that the order cannot move the flops, was not tried.
