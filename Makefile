@@ -64,21 +64,36 @@ route: synth
 finish: synth
 	$(call orfs,$(LEVEL)) finish
 
-# Repair of the routed top in two rounds, each with its final report and
-# GDS in a folder of its own. eco, part of make signoff, repairs slew,
-# setup and hold with the routed wires' extraction, adds and moves cells,
-# and routes the nets it touched and their neighbours' again
-# (flow/scripts/eco_repair.tcl, build/flow/babol_wme-eco). Its router then
-# rewires most of the top, so eco-vt follows on that result: threshold
-# swaps only, every wire kept (eco_vt.tcl, eco_apply.tcl), into
-# build/flow/babol_wme-final, which sign-off and the project's checks read.
+# Repair of the routed top, each round with its final report and GDS in a
+# folder of its own. eco, part of make signoff, first swaps thresholds on
+# the routed database itself, every wire kept (flow/scripts/eco_vt.tcl,
+# eco_apply.tcl), into build/flow/babol_wme-final, which sign-off and the
+# project's checks read. Only where setup or hold is still below zero
+# after the swaps (slack.txt there) does the repair round follow: it
+# repairs slew, setup and hold with the routed wires' extraction, adds and
+# moves cells, and routes the nets it touched again (eco_repair.tcl,
+# build/flow/babol_wme-eco). Its router rewires most of the top (about
+# 100 minutes at the top), so the threshold round then runs again on its
+# result, into build/flow/babol_wme-final. On the routed fifth tree the
+# swaps alone took setup from -24.56 to +12.05 ps and hold from -5.51 to
+# -3.05 ps (runs/clean_signoff.rst).
 ECO_RESULTS   = $(CURDIR)/build/flow/babol_wme-eco/results
 FINAL_RESULTS = $(CURDIR)/build/flow/babol_wme-final/results
 
-.PHONY: eco eco-repair eco-vt eco-vt-swaps eco-finish
+.PHONY: eco eco-repair eco-vt eco-vt-routed eco-vt-swaps eco-finish
 eco:
-	$(MAKE) --no-print-directory eco-repair
-	$(MAKE) --no-print-directory eco-vt
+	$(MAKE) --no-print-directory eco-vt-routed
+	@read -r _ setup _ hold < $(FINAL_RESULTS)/slack.txt; \
+	if awk "BEGIN { exit !($$setup >= 0 && $$hold >= 0) }"; then \
+	  echo "eco: setup $$setup ps and hold $$hold ps after the swaps on the routed top; no repair round"; \
+	else \
+	  echo "eco: setup $$setup ps and hold $$hold ps after the swaps on the routed top; repair round follows"; \
+	  $(MAKE) --no-print-directory eco-repair && $(MAKE) --no-print-directory eco-vt; \
+	fi
+
+eco-vt-routed:
+	$(MAKE) --no-print-directory eco-vt-swaps
+	$(MAKE) --no-print-directory eco-finish VARIANT=final
 
 eco-repair:
 	$(call run,babol_wme,eco_repair) ECO_RESULTS=$(ECO_RESULTS)

@@ -397,3 +397,54 @@ at about 40 minutes with ``patience = 4``. The top's patience is now 12
 (signoff/babol_wme.toml), which multiplies each time-out; whether the
 first reading then ends inside it in a full run is shown only by the
 next full run.
+
+Run of 1d72ccd: the fifth tree routed
+-------------------------------------
+
+``make signoff`` was run in a clone of commit 1d72ccd (the clock balance
+on the kept global route switched on, trial 6 of
+runs/clock_skew_cause.rst) from 2026-12-27 11:32 UTC, 8 threads for the
+flow and 4 for each sign-off run. To reach detailed routing in the same
+working session, its build folder was seeded with the clean run of
+e0f79ff's: the partition's whole flow and the top's stages up to the
+tree stage (4_1_cts), whose inputs are the same in content apart from a
+comment header in the partition's pin stub and options that are off
+(``CLOCK_GATE_SPLIT``); the clone's files were dated before the seeded
+databases, so make kept them. It is therefore not a run from an empty
+build folder. Before its sign-off step the clone was moved to commit
+b4f7341, which changes the top's sign-off patience and adds an option
+that is off there (``CLOCK_RECENTRE``).
+
+==============================  ================================================
+Stage                           Result
+==============================  ================================================
+wme_edit flow                   seeded; the GDS merge ran again (3 s)
+wme_edit views and sign-off     SIGNOFF PASS (27 passed, 375 s)
+babol_wme 4_1_cts               seeded (2b45b7bfc80eea5b86b7, the clean run's)
+babol_wme 5_1_grt               31 min 25 s; the balance removed 17 delay
+                                buffers, moved 10 sinks, rebuilt 4 leaves and
+                                added 85 delay buffers, as in trial 6; setup
+                                +30.2 ps, hold +6.0 ps; clk skew 48.4 ps at SS
+                                and 53.0 ps at FF, hclk 38.2 and 31.7 ps
+                                (``make clock-report CLOCK_SPEF=global_route``)
+babol_wme 5_2_route             0 violations after 1 h 55 min (30.2 GB); with
+                                the flow's extraction -24.6 ps setup (34
+                                endpoints, 33 of them lane 1's ``keystream``)
+                                and -5.5 ps hold (3 endpoints), against -87.1
+                                and -30.7 ps for the fourth tree
+make eco, repair round          2 clock nets over 60 ps cut behind 3 leaf
+                                buffers, 53 buffers in 57 nets, 103 hold
+                                buffers: setup +15.0 ps and hold +12.0 ps
+                                before the router's second pass
+==============================  ================================================
+
+The threshold round alone, run on the routed database (``eco_vt.tcl``
+with its output in a scratch folder, outside the repository), made two
+clock leaf drivers and 487 cells on setup paths one flavor faster and 10
+cells on hold paths one slower (499 swaps): setup +12.05 ps and hold
+-3.05 ps,
+with 7 register clock pins over 60 ps at SS (worst 225.3 ps at
+``g_counter[1].next_q[104]/CLK``, a leaf of section 9 of
+runs/clock_skew_cause.rst). ``make eco`` now starts with that round on
+the routed database and runs the repair round, with its second pass of
+the router, only where setup or hold is still below zero after it.

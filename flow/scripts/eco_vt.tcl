@@ -347,6 +347,13 @@ if { $over > 0 } {
 # database (eco_apply.tcl), which loads no timer, resizer or router.
 set output $::env(ECO_RESULTS)
 file mkdir $output
+
+# Worst setup and hold after the swaps, in ps, with the wires as routed:
+# make eco runs the repair round only where either is below zero.
+set handle [open $output/slack.txt w]
+puts $handle "setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]]"
+close $handle
+puts "eco_vt: after the swaps setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps"
 set swaps [open $output/swaps.txt w]
 set count 0
 foreach inst [$block getInsts] {
