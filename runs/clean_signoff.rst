@@ -445,6 +445,14 @@ cells on hold paths one slower (499 swaps): setup +12.05 ps and hold
 -3.05 ps,
 with 7 register clock pins over 60 ps at SS (worst 225.3 ps at
 ``g_counter[1].next_q[104]/CLK``, a leaf of section 9 of
-runs/clock_skew_cause.rst). ``make eco`` now starts with that round on
+runs/clock_skew_cause.rst). That database, finished with the flow's own
+report and GDS in a scratch clone, gives in ``make clock-report``
+(func_on, flow extraction) 61.2 ps of clk register skew at SS and 60.0
+ps at FF (465.6 to 526.8 ps at SS), 40.9 and 33.8 ps for hclk, 36 tree
+pins over 60 ps at SS (worst 225.3 ps at that pin) and the seven block
+clock pins from -28.6 to +1.7 ps of the register mean: the clk skew of
+the fourth tree's final database was 123.5 and 98.9 ps. Its sign-off was
+started beside the repair round's router and stopped after seven checks
+had passed, when the machine's free memory fell under 3 GB. ``make eco`` now starts with that round on
 the routed database and runs the repair round, with its second pass of
 the router, only where setup or hold is still below zero after it.

@@ -130,12 +130,21 @@ Open, in `signoff/pending` with its figure:
   86.6 ps, against 50 ps, on the clean run; tree slew 212.7 ps at
   `clkbuf_delay_62/A`. The skew is set by the global router's detours of
   a few gated lane-pool nets (runs/clock_skew_cause.rst).
-- Hold buffers: 4,727 in the clean run's final database, mostly on scan
-  shift links, where
-  the target was to cut the 5,284 of the first run several times over
-  (row hold_buffers).
-- The ECO's repair round reroutes the whole top (about 80 minutes), so its
-  own timing does not survive; the threshold round closes what is left.
+- Hold buffers: 4,727 in the clean run's final database, where the
+  target was to cut the 5,284 of the first run several times over (row
+  hold_buffers). At global route of trial 8, 3,578 of 4,730 stand on scan
+  shift links, 1,725 of them on the 1,139 links between two clock gates;
+  chains grouped by gate (trial 9, runs/clock_balance.rst) cut those
+  links to 375 but moved the flops and cost setup, and stay off.
+- The ECO's repair round reroutes the whole top (about 100 minutes), so
+  its own timing does not survive. `make eco` now runs it only where the
+  threshold round on the routed database leaves setup or hold below zero;
+  on the fifth tree that round left hold at -3.05 ps, so the repair round
+  would still run there.
+- A full `make signoff` takes about seven hours from an empty build
+  folder at the top (detailed routing about two hours, the repair round
+  about two), longer than one working session; no such run of the
+  present recipe has been made.
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on the final databases.
