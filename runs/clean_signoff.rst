@@ -451,7 +451,9 @@ report and GDS in a scratch clone, gives in ``make clock-report``
 ps at FF (465.6 to 526.8 ps at SS), 40.9 and 33.8 ps for hclk, 36 tree
 pins over 60 ps at SS (worst 225.3 ps at that pin) and the seven block
 clock pins from -28.6 to +1.7 ps of the register mean: the clk skew of
-the fourth tree's final database was 123.5 and 98.9 ps. Its sign-off was
+the fourth tree's final database was 123.5 and 98.9 ps
+(runs/reports/babol_wme_fifth_tree_clock.txt; layout picture
+runs/babol_wme_fifth_tree_routed.png). Its sign-off was
 started beside the repair round's router and stopped after seven checks
 had passed, when the machine's free memory fell under 3 GB. ``make eco`` now starts with that round on
 the routed database and runs the repair round, with its second pass of
