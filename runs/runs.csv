@@ -20,3 +20,8 @@ clean-top,2d050a1,babol_wme,5_1_grt,-0.089,n/a,-0.111,0,n/a,n/a,n/a,"make signof
 clean-top-grt-budgets,e6d73af,babol_wme,5_1_grt,0.000,n/a,-0.111,0,n/a,n/a,n/a,"do-5_1_grt on the clean run's tree database with flow/scripts/global_route_pre.tcl (port budgets picked again with the guides' parasitics): setup +29.9 ps after repair (margin 30), hold -111.4 ps (RSZ-0064, 31 endpoints below 0, scan inputs of g_counter[1]), 308 hold buffers; runs/clean_signoff.rst"
 clean-top-fourth-tree,56a66ae,babol_wme,5_1_grt,0.000,n/a,0.015,0,n/a,n/a,n/a,"do-4_1_cts and do-5_1_grt on the clean run's placement with the fourth tree (runs/clock_skew_cause.rst trial 1) and the global-route budget hook: tree stage +30.4/+14.5 ps with 3,837 hold buffers, global route +18.3 ps setup (3 endpoints inside the 30 ps margin), hold margin met with 441 buffers; clk/hclk skew 114.8/92.6 ps SS at global route; committed as the top's tree; runs/clean_signoff.rst"
 clean-top-e0f79ff,e0f79ff,babol_wme,6_final,0.010,0.000,0.008,0,0,10587,83055,"make signoff from a fresh clone of e0f79ff (fourth tree, global-route budget hook): partition identical to the release build and SIGNOFF PASS; top routed (-87.1 ps setup, -30.7 ps hold with the flow's extraction), make eco repair round (+15.0/+12.0 ps before rerouting, -23.1/+1.4 after, 235 hold buffers) and threshold round (138 swaps); SIGNOFF FAIL on rtl (21 RTL registers without a partner, 537 next states differ; passed on release 1.0) and record (power 43.447 mW against 41.344); 27 checks pass: setup +10.3 ps SS, hold +8.5 ps FF, clock-pin slew 52.9 ps TT, IR VDD 2.024 % VSS 1.106 % VDD_WM 0.403 %, mutants 29/30 and 19/20, coverage 98.7/98.0 %; 4,727 hold buffers in the final database; make clock-report clk 123.5/98.9 ps, hclk 100.1/86.6 ps SS/FF; runs/clean_signoff.rst"
+fifth-tree-grt,1d72ccd,babol_wme,5_1_grt,0.030,n/a,0.006,0,n/a,n/a,n/a,"make signoff of 1d72ccd (balance on the kept global route, trial 6) in a build seeded up to the tree stage from the clean run of e0f79ff: 4,803 hold buffers in the database; make clock-report on the global route clk 48.4/53.0 ps and hclk 38.2/31.7 ps at SS/FF; runs/clean_signoff.rst"
+fifth-tree-route,1d72ccd,babol_wme,5_route,-0.025,-0.268,-0.006,0,0,n/a,n/a,"same run: detailed route 1 h 55 min, 30.2 GB, 0 violations; flow extraction; 34 setup endpoints, 33 of them lane 1's keystream; runs/clean_signoff.rst"
+fifth-tree-vt-only,99f923e,babol_wme,6_final,0.012,n/a,-0.003,0,n/a,n/a,n/a,"threshold round alone on the routed fifth tree (make eco's first round, scratch clone): 499 swaps; make clock-report clk 61.2/60.0 ps and hclk 40.9/33.8 ps at SS/FF, 36 tree pins over 60 ps at SS; its sign-off was stopped for memory after seven checks; runs/clean_signoff.rst"
+trial8-grt,b4f7341,babol_wme,5_1_grt,0.030,n/a,0.015,0,n/a,n/a,n/a,"trial 8: leaf buffers moved to their registers (CLOCK_RECENTRE=15, leaves only) with the balance, do-4_1_cts and do-5_1_grt at 4 threads from the clean placement: clk 47.5/43.5 ps and hclk 40.3/36.9 ps at SS/FF at global route, worst register clock-pin slew 105.7 ps; 4,730 hold buffers; runs/clock_skew_cause.rst section 9"
+trial9-grt,38de92e,babol_wme,5_1_grt,-0.077,n/a,-0.006,0,n/a,n/a,n/a,"trial 9: chains grouped by clock gate (SCAN_GATE_WINDOW=10) with trial 8's recipe, from do-3_1_place_gp_skip_io at 4 threads: 375 links between gates against 1,139; 4,584 hold buffers; setup 77 ps short at global route; runs/clock_balance.rst"
