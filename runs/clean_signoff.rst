@@ -435,8 +435,37 @@ babol_wme 5_2_route             0 violations after 1 h 55 min (30.2 GB); with
 make eco, repair round          2 clock nets over 60 ps cut behind 3 leaf
                                 buffers, 53 buffers in 57 nets, 103 hold
                                 buffers: setup +15.0 ps and hold +12.0 ps
-                                before the router's second pass
+                                before the router's second pass, which
+                                began from 38,532 violations over the whole
+                                top (553 nets had lost their wires);
+                                -49.4 ps setup and +9.3 ps hold after it
+                                (about 1 h 30 min in all)
+make eco, threshold round       303 cells one flavor faster: setup +10.05 ps,
+                                hold +9.31 ps, no register clock pin over 60
+                                ps at SS (flow extraction)
+Final database                  4,906 hold buffers; SLVT 0.94 % of the top's
+                                cells (``make slvt-share``)
 ==============================  ================================================
+
+The run used the recipe of 1d72ccd, whose ``make eco`` still ran the
+repair round first. Its project checks on the final databases (the
+recipe's ``layout-checks``): both floorplan checks, clamp, SLVT share,
+the partition's clock report, scan flush (20 chains, 8,233 flops; 2
+chains, 486 flops), reset, power-cycle and views passed; the top's clock
+report failed, at every mode, on its budgets:
+
+=================================  ================  ================
+``make clock-report``, top         Fourth tree       Fifth tree
+=================================  ================  ================
+clk register skew, SS / FF (ps)    123.5 / 98.9      59.0 / 59.8
+hclk register skew, SS / FF (ps)   100.1 / 86.6      41.5 / 34.4
+Worst register clock-pin slew, SS  not read          56.4 ps
+Tree pins over 60 ps, SS           56 (212.7 ps)     29 (159.3 ps at
+                                                     ``clkbuf_leaf_35``
+                                                     of ``load_clk``)
+Block clock pins from the mean     down to -57.2     -28.4 to +1.3 ps
+                                   ps, two outside
+=================================  ================  ================
 
 The threshold round alone, run on the routed database (``eco_vt.tcl``
 with its output in a scratch folder, outside the repository), made two
