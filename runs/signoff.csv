@@ -11,7 +11,7 @@ babol_wme,hold_slack_ns,0.003054
 babol_wme,latency_spread_cycles,0
 babol_wme,max_delays_ns,11
 babol_wme,period_ns,1
-babol_wme,power_mw,41.3439
+babol_wme,power_mw,43.4852
 babol_wme,setup_slack_ns,0.015878
 babol_wme,synth_cells,83055
 babol_wme,timed_endpoints,73813
