@@ -56,7 +56,7 @@ since (runs/second_closure.rst).
 | Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,915 um2 (235.5 x 148.2 um), 54.3% | `make check-floorplan`, third closure run |
 | Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.42% | third closure run, release run |
 | Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | both release runs |
-| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps | `make clock-report`, third closure run |
+| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps; fifth tree's run: top clk 59.0 ps, hclk 41.5 ps at SS, still **not met** | `make clock-report`, third closure run; run of 1d72ccd |
 | Clock-pin slew | 60 ps | 56.8 ps at TT at the top (worst of 7,749 pins); partition passes | both release runs |
 | Data slew | 320 ps | no pin over at any corner, both levels | both release runs |
 | Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | top release run |
@@ -166,7 +166,9 @@ Open, in `signoff/pending` with its figure:
   threshold round closes setup and hold alone.
 
 The project's own checks, which the sign-off command does not make, are
-listed below with their results on the final databases.
+listed below with their results on release 1.0's final databases; on the
+fifth tree's run they all passed but the top's clock report (Status
+above, runs/clean_signoff.rst).
 
 | Check | Command | Result on the final databases |
 |---|---|---|
