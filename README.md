@@ -110,8 +110,10 @@ Closed in this round:
   repository (`flow/babol_wme/wme_edit_pins.lib`, checked against each
   abstract run), so it runs beside the partition's flow; the top's checks
   and early sign-off run side by side. A clean `.ci/run` took 19.9
-  minutes at 8fb0ab6 on a loaded machine and 17.9 minutes (1,076 s) at
-  2c1a40c beside one 2-thread sign-off run.
+  minutes at 8fb0ab6 on a loaded machine, 17.9 minutes (1,076 s) at
+  2c1a40c beside one 2-thread sign-off run, 20.3 minutes at a94b1d0
+  beside the top's detailed routing and 13.3 minutes at dfbe285 beside a
+  4-job sign-off run.
 - A clock balance on the kept global route (flow/scripts/global_route_post.tcl,
   `CLOCK_ROUTE_BALANCE=1`, trial 6 of runs/clock_skew_cause.rst) meets
   the 50 ps budget at SS at global route (48.4 ps clk, 38.2 ps hclk) and
