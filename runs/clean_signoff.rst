@@ -520,6 +520,14 @@ Flat timing                            setup +1.7 ps at SS, hold +9.3 ps at FF;
                                        across ``u_edit`` +183.4 and +31.5 ps
 =====================================  ==========================================
 
+A second ``signoff run signoff/babol_wme.toml -j 4`` on the same
+databases (its own ``--out``, 38 min), with the renewed record, gave
+SIGNOFF PASS: 29 checks passed, rtl and record among them
+(runs/reports/babol_wme_fifth_tree_signoff_second.txt). These databases
+come from a seeded build and from the recipe of b4f7341, so they are not
+the one ``make signoff`` from an empty build folder that closure asks
+for.
+
 The setup margin at SS is thin: the worst path runs from the input port
 ``s_axis_tuser[5]`` to ``raddr_in[5]`` of the keystream buffer's head
 register file. Excerpts: runs/reports/babol_wme_fifth_tree_signoff.txt,

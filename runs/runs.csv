@@ -26,3 +26,4 @@ fifth-tree-vt-only,99f923e,babol_wme,6_final,0.012,n/a,-0.003,0,n/a,n/a,n/a,"thr
 trial8-grt,b4f7341,babol_wme,5_1_grt,0.030,n/a,0.015,0,n/a,n/a,n/a,"trial 8: leaf buffers moved to their registers (CLOCK_RECENTRE=15, leaves only) with the balance, do-4_1_cts and do-5_1_grt at 4 threads from the clean placement: clk 47.5/43.5 ps and hclk 40.3/36.9 ps at SS/FF at global route, worst register clock-pin slew 105.7 ps; 4,730 hold buffers; runs/clock_skew_cause.rst section 9"
 trial9-grt,38de92e,babol_wme,5_1_grt,-0.077,n/a,-0.006,0,n/a,n/a,n/a,"trial 9: chains grouped by clock gate (SCAN_GATE_WINDOW=10) with trial 8's recipe, from do-3_1_place_gp_skip_io at 4 threads: 375 links between gates against 1,139; 4,584 hold buffers; setup 77 ps short at global route; runs/clock_balance.rst"
 fifth-tree-final,b4f7341,babol_wme,6_final,0.000,0.000,0.009,0,0,10607,83055,"make signoff of 1d72ccd moved to b4f7341 before sign-off, build seeded up to the tree stage (runs/clean_signoff.rst): partition SIGNOFF PASS; top SIGNOFF FAIL on record alone (power 43.485 mW against 41.344, then renewed with --only power --record), 28 checks pass incl. rtl: setup +0.4 ps SS, hold +9.3 ps FF, clock-pin slew 51.6 ps TT, IR VDD 2.06 % VSS 1.11 % VDD_WM 0.40 %, mutants 29/30 and 19/20, coverage 98.7/98.0 %; flat timing +1.7/+9.3 ps; make clock-report clk 59.0/59.8 ps and hclk 41.5/34.4 ps SS/FF, 29 tree pins over 60 ps; 4,906 hold buffers; 4 h 56 min"
+fifth-tree-final-second,b4f7341,babol_wme,6_final,0.000,0.000,0.009,0,0,10607,83055,"second signoff run signoff/babol_wme.toml -j 4 on the fifth tree's databases after the power record was renewed: SIGNOFF PASS, 29 checks; seeded build, so not the clean make signoff that closure asks for; runs/clean_signoff.rst"
