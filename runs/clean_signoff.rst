@@ -404,8 +404,8 @@ Run of 1d72ccd: the fifth tree routed
 ``make signoff`` was run in a clone of commit 1d72ccd (the clock balance
 on the kept global route switched on, trial 6 of
 runs/clock_skew_cause.rst) from 2026-12-27 11:32 UTC, 8 threads for the
-flow and 4 for each sign-off run. To reach detailed routing in the same
-working session, its build folder was seeded with the clean run of
+flow and 4 for each sign-off run. To save about an hour, its build
+folder was seeded with the clean run of
 e0f79ff's: the partition's whole flow and the top's stages up to the
 tree stage (4_1_cts), whose inputs are the same in content apart from a
 comment header in the partition's pin stub and options that are off
