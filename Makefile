@@ -69,8 +69,10 @@ finish: synth
 # the routed database itself, every wire kept (flow/scripts/eco_vt.tcl,
 # eco_apply.tcl), into build/flow/babol_wme-final, which sign-off and the
 # project's checks read. Only where setup or hold is still below zero
-# after the swaps (slack.txt there) does the repair round follow: it
-# repairs slew, setup and hold with the routed wires' extraction, adds and
+# after the swaps, or a register clock pin over ECO_CLOCK_SLEW (slack.txt
+# there, written by eco-slack in a fresh session), does the repair round
+# follow: it repairs slew, setup and hold with the routed wires'
+# extraction, adds and
 # moves cells, and routes the nets it touched again (eco_repair.tcl,
 # build/flow/babol_wme-eco). Its router rewires most of the top (about
 # 100 minutes at the top), so the threshold round then runs again on its
@@ -80,9 +82,10 @@ finish: synth
 ECO_RESULTS   = $(CURDIR)/build/flow/babol_wme-eco/results
 FINAL_RESULTS = $(CURDIR)/build/flow/babol_wme-final/results
 
-.PHONY: eco eco-repair eco-vt eco-vt-routed eco-vt-swaps eco-finish
+.PHONY: eco eco-slack eco-repair eco-vt eco-vt-routed eco-vt-swaps eco-finish
 eco:
 	$(MAKE) --no-print-directory eco-vt-routed
+	$(MAKE) --no-print-directory eco-slack VARIANT=final
 	@read -r _ setup _ hold _ slew _ limit < $(FINAL_RESULTS)/slack.txt; \
 	if [ -z "$$limit" ]; then echo "eco: $(FINAL_RESULTS)/slack.txt unreadable"; exit 1; fi; \
 	if awk "BEGIN { exit !($$setup >= 0 && $$hold >= 0 && $$slew <= $$limit) }"; then \
@@ -91,6 +94,12 @@ eco:
 	  echo "eco: setup $$setup ps, hold $$hold ps, clock pin slew $$slew ps (limit $$limit) after the swaps on the routed top; repair round follows"; \
 	  $(MAKE) --no-print-directory eco-repair && $(MAKE) --no-print-directory eco-vt; \
 	fi
+
+# The decision's figures, read in a session of their own from the final
+# report's database and extraction (flow/scripts/eco_slack.tcl).
+eco-slack:
+	rm -f $(FINAL_RESULTS)/slack.txt
+	$(call run,babol_wme,eco_slack) ECO_RESULTS=$(FINAL_RESULTS)
 
 eco-vt-routed:
 	$(MAKE) --no-print-directory eco-vt-swaps

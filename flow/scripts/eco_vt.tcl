@@ -348,24 +348,12 @@ if { $over > 0 } {
 set output $::env(ECO_RESULTS)
 file mkdir $output
 
-# Worst setup and hold after the swaps, in ps, with the wires as routed,
-# and the worst slew at a register or macro clock pin against the repair
-# round's ECO_CLOCK_SLEW: make eco runs the repair round, whose clock
-# split mends such pins, where either slack is below zero or that slew is
-# over its limit.
-set clock_slew 0.0
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if { $slew ne "" && $slew > $clock_slew } {
-    set clock_slew $slew
-  }
-}
-set handle [open $output/slack.txt w]
-puts $handle "setup [format %.2f [worst_slack -max]] hold [format %.2f [worst_slack -min]]\
- clock_slew [format %.2f $clock_slew] clock_limit $::env(ECO_CLOCK_SLEW)"
-close $handle
-puts "eco_vt: worst register clock pin slew [format %.2f $clock_slew] ps, limit $::env(ECO_CLOCK_SLEW) ps"
-puts "eco_vt: after the swaps setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps"
+# This session's own figures after the swaps, for the log only: once
+# flops change flavor they do not hold (-357.56 ps of setup on the run of
+# 99dd128, where sign-off gave +1.2 ps). make eco decides on the figures
+# that flow/scripts/eco_slack.tcl reads from the written result.
+puts "eco_vt: this session after the swaps setup [format %.2f [worst_slack -max]] ps,\
+ hold [format %.2f [worst_slack -min]] ps (not used)"
 set swaps [open $output/swaps.txt w]
 set count 0
 foreach inst [$block getInsts] {
