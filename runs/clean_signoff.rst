@@ -628,3 +628,124 @@ The cell area fell with the hold cells (1,294 against 4,906), so the
 record was renewed from this run with ``signoff run signoff/babol_wme.toml
 --only placement --record`` (its own ``--out``): runs/signoff.csv now
 holds 10,394.9 um2. No second sign-off run of these databases was made.
+
+Run of 6d9a1be: from an empty build folder
+------------------------------------------
+
+``make signoff`` of 6d9a1be was run in a fresh clone with an empty build
+folder, started at 23:25 UTC on 2026-12-27, 8 threads for the flow and 4
+for each sign-off run. It has the whole present recipe: the chains
+stitched again by leaf, the hold delay cells, the repeaters of 19b0df6
+and the ECO's clock slew trigger of 618d81b. The ECO decision of
+bb79a6b, which reads slack.txt in a session of its own
+(flow/scripts/eco_slack.tcl), came while the run stood in its repair
+round: on a copy of this run's threshold round database it read the
+same figures as the swap session (-9.47 ps, +4.48 ps, 114.10 ps), so it
+would have taken the same branch.
+
+==============================  ================================================
+Stage                           Result
+==============================  ================================================
+wme_edit views and sign-off     SIGNOFF PASS (27 passed)
+babol_wme 4_1_cts               1,090 hold cells; setup +30.7 ps, hold +15.0 ps
+babol_wme 5_1_grt               26 repeaters on slow tree nets (as trial 15),
+                                21 buffers and 46 hold cells by the repair;
+                                setup +26.9 ps, hold +15.0 ps, the figures
+                                of trial 15
+babol_wme 5_2_route             0 violations after 80 min (29.7 GB peak);
+                                with the flow's extraction -30.65 ps setup
+                                and +4.48 ps hold
+make eco, threshold round on    420 cells one flavor faster (422 swaps):
+the routed top                  setup -9.47 ps, hold +4.48 ps, worst
+                                register clock pin 114.1 ps at SS
+                                (``u_lane_pool/g_write_data[0].data_q[232]``);
+                                the repair round follows
+make eco, repair round          2 clock nets over 60 ps cut behind 4 leaf
+                                buffers, 56 buffers by the design repair, 22
+                                hold buffers, 509 nets routed again: +9.94 ps
+                                setup and +12.01 ps hold before the router,
+                                which began from 38,288 violations and ended
+                                with none after 106 min (32.3 GB peak)
+make eco, threshold round       256 cells one flavor faster; worst register
+                                clock pin 49.9 ps at SS (flow extraction)
+==============================  ================================================
+
+``make clock-report`` on the final database (flow extraction): clk
+register skew 62.6 ps at SS and 46.6 ps at FF, hclk 36.9 and 30.7 ps,
+the worst register clock pin 38.6 ps at SS (49.9 ps on hclk), every
+block clock pin inside its window, and 9 of 12,385 tree pins over 60 ps
+at SS, the worst 128.3 ps at ``clkbuf_4_15_0_u_lane_pool/load_clk/A``.
+The repeaters cut the sixth tree's 34 slow tree pins to 9 and its worst
+from 176.4 to 128.3 ps, but the clk skew at SS stays over the budget
+(64.1 ps before, 62.6 ps now; 47.5 ps at global route in trial 15).
+
+Sign-off of the final databases (runs/reports/babol_wme_clean_6d9a1be_signoff.txt,
+runs/reports/babol_wme_clean_6d9a1be_worst_paths.txt,
+runs/reports/babol_wme_clean_6d9a1be_clock.txt;
+layout pictures
+runs/babol_wme_clean_6d9a1be_final.png; the partition's picture
+runs/wme_edit_final.png came out byte for byte the same):
+
+=====================================  ==========================================
+Figure                                 Run of 6d9a1be, final databases
+=====================================  ==========================================
+wme_edit                               SIGNOFF PASS, 27 checks
+babol_wme                              SIGNOFF FAIL on slack, electrical, rtl and
+                                       record (setup slack -5.8 ps against
+                                       15.9 ps recorded); 25 checks passed,
+                                       drc, gatesim, mutants and goals among
+                                       them
+Setup, SS                              -5.8 ps on 1 of 16,435 endpoints
+                                       (func_on, func_off, mbist):
+                                       ``g_key_ram[1]`` ``rd_out[140]`` to
+                                       ``g_lane[1].u_lane/keystream[36]``
+Data slew                              26 pins over 320 ps at SS, 29 at TT,
+                                       36 at FF; worst 328.1 ps at
+                                       ``u_lane_pool/_22943_/A1``
+Hold, FF                               +3.0 ps
+Power, workload at TT                  43.45 mW
+Cell area / wire                       10,400 um2 / 610,740 um
+rtl                                    537 of 7,817 registers' next states,
+                                       6 of 60 outputs (``hrdata[19]`` and
+                                       others) and 2 macro inputs
+                                       (``u_edit/beat_first``,
+                                       ``beat_valid``) differ from the RTL
+Flat timing                            not run when this was written
+Project checks                         floorplan (both levels), clamp, SLVT
+                                       share, the partition's clock report,
+                                       scan flush (20 chains, 8,233 flops at
+                                       the top; 2 chains, 486 flops), reset,
+                                       power cycle and views PASS; the top's
+                                       clock report FAIL (above)
+Time                                   5 h 49 min from the start to the top's
+                                       drc check; the ECO's repair round
+                                       114 min, its detailed routing 106
+=====================================  ==========================================
+
+Both misses are the ECO's. The setup path: a fresh session on a copy of
+the final database with the flow's extraction (flow/scripts/eco_slack.tcl
+of bb79a6b) reads -5.81 ps and hold +2.95 ps, sign-off's figure to the
+hundredth; the last threshold round had closed its own session at
+-356.31 ps, the figure that does not hold after flop swaps, and found no
+faster flavor of the same size left on the failing path (round 3: 2
+endpoints within 10 ps, no cell swapped). ``make eco`` runs nothing after
+that round, so a miss that the swaps cannot mend stays. The slew: all 26
+pins are loads of ``u_lane_pool/net10429``, 94 pins over a box of 10 by
+17 um behind one BUFx10 (``place10454``) that placement's repair set; the
+repair round's design repair works on the flow's extraction and left the
+net just under the limit there, while sign-off's extraction puts it 8 ps
+over. The sixth tree's run passed both checks (+1.2 ps; no slew miss).
+The next step is an ECO stage after the last threshold round, on the
+fresh reading, that repairs what the swaps leave (setup and slew, the
+latter with a margin against the two extractions); it was not run.
+
+The rtl check passed on the sixth tree's run, whose synthesis came from
+the clean run of e0f79ff; this run's synthesis netlist differs from that
+one (their SHA-1 sums differ), and the check now fails on 537 registers,
+most of them in ``u_ahb`` (``acknowledge_q``, ``clock_read_data_q``),
+with six ``hrdata`` outputs. Whether the recipe's synthesis changed since
+e0f79ff or the netlists differ otherwise, and whether the points are
+real differences or the check's matching, was not read
+(build/signoff/babol_wme/rtl/points.txt of the run). The top's sign-off
+ran beside the layout checks and the views and took longer than the
+sixth tree's (rtl 3,378 s against 2,114 s).

@@ -48,7 +48,7 @@ since (runs/second_closure.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner | `signoff run signoff/wme_edit.toml --release`, 4f094b7 |
-| Main clock at SS, top | 1.0 GHz | setup +15.9 ps at SS, hold +3.1 ps at FF, every mode and corner; sixth tree's run: setup +1.2 ps, hold +6.9 ps (top sign-off fails record alone, cell area) | third closure run, `signoff run signoff/babol_wme.toml --release`, 4f094b7; run of 99dd128 |
+| Main clock at SS, top | 1.0 GHz | setup +15.9 ps at SS, hold +3.1 ps at FF, every mode and corner; sixth tree's run: setup +1.2 ps, hold +6.9 ps (top sign-off fails record alone, cell area); clean run of 6d9a1be: setup **-5.8 ps** at SS on 1 endpoint, hold +3.0 ps at FF (top sign-off fails slack and electrical) | third closure run, `signoff run signoff/babol_wme.toml --release`, 4f094b7; run of 99dd128; run of 6d9a1be |
 | Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in all 12 runs, on RTL and both netlists | both release runs |
 | Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received | both release runs |
 | Cells | about 52,000 | 83,055 at the top after synthesis (sign-off's count), 2,470 in the partition | both release runs |
@@ -56,7 +56,7 @@ since (runs/second_closure.rst).
 | Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,915 um2 (235.5 x 148.2 um), 54.3% | `make check-floorplan`, third closure run |
 | Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.42% | third closure run, release run |
 | Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | both release runs |
-| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps; fifth tree's run: top clk 59.0 ps, hclk 41.5 ps at SS, still **not met**; sixth tree's run: clk 64.1 ps at SS and 48.2 ps at FF, hclk 36.1 and 28.3 ps, 34 tree pins over 60 ps at SS, **not met** | `make clock-report`, third closure run; run of 1d72ccd; run of 99dd128 |
+| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps; fifth tree's run: top clk 59.0 ps, hclk 41.5 ps at SS, still **not met**; sixth tree's run: clk 64.1 ps at SS and 48.2 ps at FF, hclk 36.1 and 28.3 ps, 34 tree pins over 60 ps at SS, **not met**; clean run of 6d9a1be: clk 62.6 ps at SS and 46.6 ps at FF, hclk 36.9 and 30.7 ps, 9 tree pins over 60 ps at SS (worst 128.3 ps), **not met** | `make clock-report`, third closure run; run of 1d72ccd; run of 99dd128; run of 6d9a1be |
 | Clock-pin slew | 60 ps | 56.8 ps at TT at the top (worst of 7,749 pins); partition passes | both release runs |
 | Data slew | 320 ps | no pin over at any corner, both levels | both release runs |
 | Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | top release run |
@@ -73,62 +73,69 @@ Release 1.0 (4f094b7) is signed off at both levels (SIGNOFF PASS, also
 with `--release`). Its top was made by the recipe's steps run one at a
 time; one clean `make signoff` of the top is not yet signed off.
 
-The latest run, `make signoff` of 99dd128 in a build folder seeded with
-trial 11's tree and global route (runs/clean_signoff.rst, run of
-99dd128: the sixth tree), gave SIGNOFF PASS at `wme_edit` and, at
-`babol_wme`, SIGNOFF FAIL on record alone: 28 checks passed, rtl,
-drc and slack among them, with setup +1.2 ps at SS and hold +6.9 ps at
-FF; the cell area fell 2.1 % with the hold cells (10,395 against 10,613
-um2 recorded), and the record was renewed from the run. Flat timing
-passed, and every project check but the top's clock report. The scan flush passed through the
-chains stitched again by leaf (20 chains, 8,233 flops at the top), and
-the final top holds 1,294 hold cells (1,292 HB4xp67 and 2 BUFx2) against 4,906 in the fifth
-tree's run and 5,284 in the first top run.
+The latest run, a clean `make signoff` of 6d9a1be from an empty build
+folder (runs/clean_signoff.rst, run of 6d9a1be), gave SIGNOFF PASS at
+`wme_edit` (27 checks) and SIGNOFF FAIL at `babol_wme` on slack, electrical, rtl and record: setup
+-5.8 ps at SS on one of 16,435 endpoints (a key RAM read to a lane's
+keystream register) and 26 data pins over 320 ps of slew at SS (worst
+328.1 ps), all loads of one 94-pin net behind a single buffer; rtl reports
+537 registers, six `hrdata` outputs and two partition inputs that
+differ from the RTL (the same check passed on the sixth tree's run;
+the cause was not read); record fails on the setup slack alone (-5.8 ps
+against 15.9 ps recorded); 25 checks passed, drc, gatesim, lvs, ir,
+power, mutants and goals among them, with hold +3.0 ps at FF, workload
+power 43.45 mW and cell area 10,400 um2.
+Flat timing: not run when this was written (it follows both sign-off runs). The project checks passed but the
+top's clock report: scan flush (20 chains, 8,233 flops at the top),
+reset, power cycle, clamp, SLVT share, both floorplan checks and the
+views. The run took 5 h 49 min from the start to the top's drc check (the ECO's repair round 114 min, its detailed
+routing 106 min of that).
 
 Closed in this round:
 
-- Hold cells: the chains at the top are stitched again after the clock
-  tree, a leaf net at a time, and hold repair may use the kit's delay
-  cells (`SCAN_RESTITCH = leaf`, `HOLD_DELAY_CELLS`; runs/clock_balance.rst,
-  trials 10 and 11). A shift link inside one leaf needed a hold cell 11
-  times in 2,661, a link between leaves of different parents more than
-  half the time. Trial 11 held 1,290 hold cells at global route against
-  trial 8's 4,730, and the sixth tree's final database 1,294, 4.1 times fewer than the first top run's 5,284 (row hold_buffers closed).
-- `make eco` runs the repair round also where a register clock pin is
-  over `ECO_CLOCK_SLEW` after the threshold round (618d81b), since the
-  repair round's clock split is what mends such pins: the sixth tree's
-  final database has no register clock pin over 60 ps at SS (41.2 ps at
-  worst, flow extraction), against 117.8 ps after the threshold round.
-- Repeaters on slow tree nets before the clock balance at global route
-  (`CLOCK_ROUTE_SLEW = 50`, trial 15 of runs/clock_skew_cause.rst,
-  section 11) give clk 47.5 and 41.6 ps and hclk 35.2 and 26.4 ps of
-  register skew at SS and FF at global route, and 13 tree pins over
-  60 ps at SS against 38. It is on in the recipe from 19b0df6 and has
-  not been routed in detail.
-- CI: a clean `make ci` (NUM_CORES=4, empty HOME) passed at 9683d51 in
-  897 s beside the top's detailed routing and at c09d1f8 in 927 s beside
-  the ECO's repair round.
+- `make eco` decides whether the repair round follows on figures read in
+  a session of its own from the written database and extraction
+  (flow/scripts/eco_slack.tcl, bb79a6b), no longer on the swap session's
+  closing figures, which do not hold after flops change flavor (that
+  session closed at -357.56 ps of setup on the sixth tree's run, where
+  the fresh reading and sign-off gave +1.16 ps). On the clean run's
+  threshold round database it read the swap session's figures
+  (-9.47 ps, +4.48 ps, clock pin 114.1 ps), so the run of 6d9a1be took
+  the branch that bb79a6b takes. The script stops with an error where
+  the extraction is missing (tried once on a copy).
+- The repeaters of 19b0df6 are routed in detail: the clean run's final
+  top has 9 tree pins over 60 ps at SS (worst 128.3 ps) against the
+  sixth tree's 34 (worst 176.4 ps).
+- CI: a clean `make ci` (NUM_CORES=4, empty HOME) passed at bb79a6b in
+  1,269 s beside the clean run's repair round.
 
 Open, in `signoff/pending` with its figure:
 
-- No `make signoff` of the present recipe from an empty build folder
-  has been made (row clean_signoff): the sixth tree's run was seeded,
-  and the repeaters of 19b0df6 came after it.
-- The top's clock tree misses the budgets of section 8.1 (row
-  clock_report): on the sixth tree's final database clk register skew
-  64.1 ps at SS and 48.2 ps at FF (hclk 36.1 and 28.3 ps meet the 50 ps
-  budget; flow extraction), and 34 tree pins over 60 ps at SS, the worst 176.4 ps at the
-  input of a `load_clk` leaf buffer. The cause is the router's detours of
-  lane pool clock nets whose drivers stand in the key RAM's pin channel
-  (runs/clock_skew_cause.rst, section 10); clock layers from M5 up moved
-  the detours (trial 12); the repeaters of trial 15 are the next attempt.
-- The conditional ECO decides on the threshold round's own closing
-  setup figure, which flow/scripts/eco_vt.tcl calls untrustworthy once
-  flops have changed flavor; a fresh session does not check it.
-- A full `make signoff`: the sixth tree's run took 3 h 56 min from its
-  detailed routing on (detailed routing 79 min, the repair round about
-  75 min, the top's sign-off 42 min); the stages before it took
-  about 35 minutes in the clean run of c9a0377 that was stopped.
+- The clean run of 6d9a1be fails the top's sign-off (row clean_signoff)
+  on slack, electrical, rtl and record (setup slack):
+  - setup -5.8 ps at SS (row top_setup): the last threshold round found
+    no faster flavor of the same size on the path, and `make eco` runs
+    nothing after it; a fresh session with the flow's extraction reads
+    the same -5.81 ps;
+  - data slew (row top_data_slew): 26 pins at up to 328.1 ps against
+    320, loads of `u_lane_pool/net10429` (94 pins behind one BUFx10 set
+    by placement's repair), which the repair round's design repair left
+    just under the limit on the flow's extraction.
+  - rtl (row top_rtl): 537 registers, six `hrdata` outputs and two
+    partition inputs differ from the RTL; the synthesis netlist differs
+    from the sixth tree's run, where the check passed; not yet read.
+  The next step is a repair stage after the last threshold round, on the
+  fresh reading, with a slew margin; it has not been written or run.
+- The top's clock tree misses the budget of section 8.1 (row
+  clock_report): on the clean run's final database clk register skew
+  62.6 ps at SS against 50 (46.6 ps at FF, hclk 36.9 and 30.7 ps meet
+  it), and 9 tree pins over 60 ps at SS. The cause is the router's
+  detours of lane pool clock nets whose drivers stand in the key RAM's
+  pin channel (runs/clock_skew_cause.rst, section 10); leaf buffers moved
+  to their registers (trial 8), clock layers from M5 up (trial 12) and
+  repeaters on slow tree nets (trial 15, now routed) each missed it.
+- A full `make signoff` takes about 5.5 hours on this machine; the ECO's
+  repair round rewires most of the top.
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on release 1.0's final databases; on the
