@@ -710,7 +710,13 @@ rtl                                    537 of 7,817 registers' next states,
                                        others) and 2 macro inputs
                                        (``u_edit/beat_first``,
                                        ``beat_valid``) differ from the RTL
-Flat timing                            not run when this was written
+Flat timing                            FAIL: setup -5.8 ps at SS (func_on,
+                                       func_off, mbist; the endpoint above),
+                                       hold +3.0 ps at FF; paths across
+                                       ``u_edit`` keep +192.5 ps setup and
+                                       +37.1 ps hold (run alone after the
+                                       recipe's own run was stopped;
+                                       runs/reports/flat_timing_summary_clean_6d9a1be.txt)
 Project checks                         floorplan (both levels), clamp, SLVT
                                        share, the partition's clock report,
                                        scan flush (20 chains, 8,233 flops at
@@ -731,21 +737,44 @@ faster flavor of the same size left on the failing path (round 3: 2
 endpoints within 10 ps, no cell swapped). ``make eco`` runs nothing after
 that round, so a miss that the swaps cannot mend stays. The slew: all 26
 pins are loads of ``u_lane_pool/net10429``, 94 pins over a box of 10 by
-17 um behind one BUFx10 (``place10454``) that placement's repair set; the
-repair round's design repair works on the flow's extraction and left the
-net just under the limit there, while sign-off's extraction puts it 8 ps
-over. The sixth tree's run passed both checks (+1.2 ps; no slew miss).
+17 um behind one BUFx10 (``place10454``) that placement's repair set.
+Read again with the flow's extraction in fresh sessions on copies of the
+three databases (the same reading as eco_slack.tcl, with
+``report_check_types -max_slew``), the net's worst load sees 227.3 ps
+after detailed routing, 347.5 ps after the repair round and 348.7 ps on
+the final database, against 320 ps; sign-off's extraction gives 328.1
+ps. The driver's output slew is 80 to 88 ps in each, the net's wire
+capacitance 15.7 and 15.9 fF and its pin capacitance the same: the
+repair round's router, which routes every net of the top again (its
+first iteration covers the whole die, as in the flow's own routing:
+38,288 violations against 37,580), gave the net a more resistive route.
+The repair round's design repair read the net before that routing, at
+227 ps, and did not touch it; the last threshold round moved it by 1.2
+ps. An earlier note in this record had the net just under the limit in
+the flow's extraction: that reading was wrong. The sixth tree's run passed both checks (+1.2 ps; no slew miss).
 The next step is an ECO stage after the last threshold round, on the
 fresh reading, that repairs what the swaps leave (setup and slew, the
 latter with a margin against the two extractions); it was not run.
 
 The rtl check passed on the sixth tree's run, whose synthesis came from
-the clean run of e0f79ff; this run's synthesis netlist differs from that
-one (their SHA-1 sums differ), and the check now fails on 537 registers,
-most of them in ``u_ahb`` (``acknowledge_q``, ``clock_read_data_q``),
-with six ``hrdata`` outputs. Whether the recipe's synthesis changed since
-e0f79ff or the netlists differ otherwise, and whether the points are
-real differences or the check's matching, was not read
-(build/signoff/babol_wme/rtl/points.txt of the run). The top's sign-off
-ran beside the layout checks and the views and took longer than the
-sixth tree's (rtl 3,378 s against 2,114 s).
+the clean run of e0f79ff, and failed on this one. The two synthesis
+netlists differ only in names: their canonical RTLIL
+(1_1_yosys_canonicalize.rtlil) is byte for byte the same, their cell
+counts by master are the same, and the 2,573 differing lines of
+1_2_yosys.v rename nets inside the comparator trees (``g_past[*].u_compare``,
+``g_release[*].u_used_up``). The final netlists drive the flagged points
+the same way (``u_edit/beat_first`` from the inverted output of
+``u_ingress/stage3_first`` in both). The check's folder shows the path
+it took: its first reading (Yosys's read_verilog) stopped on the RTL's
+assignment patterns (rtl/wme_lane_pool.sv, line 495), its second
+(read_slang) ran from 04:16 to 04:56, and its third (read_slang with
+optimisation), in which 21 registers of the RTL such as
+``passed_context`` and ``beat_first`` have no partner, gave the
+failure; its last ABC call ran at conflict limit 100. This is the path
+of both full runs of e0f79ff (section "The rtl check under load").
+``signoff run --only rtl,drc -j 2`` with its own ``--out`` on this run's
+databases, with ``patience = 40`` in place of 12, passed in 439 s on
+one ABC call at conflict limit 3,000, beside its own drc and up to
+three OpenROAD sessions of two threads each. The top's patience is now 40
+(signoff/babol_wme.toml); whether the check then passes inside a full
+run is shown only by the next full run.

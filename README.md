@@ -80,12 +80,14 @@ folder (runs/clean_signoff.rst, run of 6d9a1be), gave SIGNOFF PASS at
 keystream register) and 26 data pins over 320 ps of slew at SS (worst
 328.1 ps), all loads of one 94-pin net behind a single buffer; rtl reports
 537 registers, six `hrdata` outputs and two partition inputs that
-differ from the RTL (the same check passed on the sixth tree's run;
-the cause was not read); record fails on the setup slack alone (-5.8 ps
+differ from the RTL (the same check passed on the sixth tree's run; the
+synthesis netlists differ only in net names, the check fell back to its
+third reading under the full run's load, and alone beside drc at
+patience 40 it passes on the same databases); record fails on the setup slack alone (-5.8 ps
 against 15.9 ps recorded); 25 checks passed, drc, gatesim, lvs, ir,
 power, mutants and goals among them, with hold +3.0 ps at FF, workload
 power 43.45 mW and cell area 10,400 um2.
-Flat timing: not run when this was written (it follows both sign-off runs). The project checks passed but the
+Flat timing, run alone afterwards on the same databases, fails on the same setup endpoint (-5.8 ps at SS; hold +3.0 ps at FF). The project checks passed but the
 top's clock report: scan flush (20 chains, 8,233 flops at the top),
 reset, power cycle, clamp, SLVT share, both floorplan checks and the
 views. The run took 5 h 49 min from the start to the top's drc check (the ECO's repair round 114 min, its detailed
