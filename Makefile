@@ -69,31 +69,46 @@ finish: synth
 # the routed database itself, every wire kept (flow/scripts/eco_vt.tcl,
 # eco_apply.tcl), into build/flow/babol_wme-final, which sign-off and the
 # project's checks read. Only where setup or hold is still below zero
-# after the swaps, or a register clock pin over ECO_CLOCK_SLEW (slack.txt
-# there, written by eco-slack in a fresh session), does the repair round
-# follow: it repairs slew, setup and hold with the routed wires'
-# extraction, adds and
-# moves cells, and routes the nets it touched again (eco_repair.tcl,
-# build/flow/babol_wme-eco). Its router rewires most of the top (about
-# 100 minutes at the top), so the threshold round then runs again on its
-# result, into build/flow/babol_wme-final. On the routed fifth tree the
-# swaps alone took setup from -24.56 to +12.05 ps and hold from -5.51 to
-# -3.05 ps (runs/clean_signoff.rst).
+# after the swaps, a register clock pin over ECO_CLOCK_SLEW or any pin
+# over its slew limit (slack.txt there, written by eco-slack in a fresh
+# session) does a repair round follow: it repairs slew, setup and hold
+# with the routed wires' extraction, adds and moves cells, and routes the
+# nets it touched again (eco_repair.tcl, build/flow/babol_wme-eco). Its
+# router rewires the whole top (about 100 minutes), so the threshold round
+# then runs again on its result, into build/flow/babol_wme-final, and the
+# figures are read again. The first repair round starts from the routed
+# database, a later one from the last final database, up to
+# ECO_REPAIR_ROUNDS rounds: on the clean run of 6d9a1be one round left
+# -5.8 ps of setup and 36 pins over their slew limit, both made by its
+# router (runs/clean_signoff.rst). On the routed fifth tree the swaps
+# alone took setup from -24.56 to +12.05 ps and hold from -5.51 to -3.05
+# ps.
 ECO_RESULTS   = $(CURDIR)/build/flow/babol_wme-eco/results
 FINAL_RESULTS = $(CURDIR)/build/flow/babol_wme-final/results
+ECO_REPAIR_ROUNDS = 2
 
-.PHONY: eco eco-slack eco-repair eco-vt eco-vt-routed eco-vt-swaps eco-finish
+.PHONY: eco eco-slack eco-repair eco-repair-run eco-vt eco-vt-routed eco-vt-swaps eco-finish
 eco:
 	$(MAKE) --no-print-directory eco-vt-routed
 	$(MAKE) --no-print-directory eco-slack VARIANT=final
-	@read -r _ setup _ hold _ slew _ limit < $(FINAL_RESULTS)/slack.txt; \
-	if [ -z "$$limit" ]; then echo "eco: $(FINAL_RESULTS)/slack.txt unreadable"; exit 1; fi; \
-	if awk "BEGIN { exit !($$setup >= 0 && $$hold >= 0 && $$slew <= $$limit) }"; then \
-	  echo "eco: setup $$setup ps, hold $$hold ps, clock pin slew $$slew ps after the swaps on the routed top; no repair round"; \
-	else \
-	  echo "eco: setup $$setup ps, hold $$hold ps, clock pin slew $$slew ps (limit $$limit) after the swaps on the routed top; repair round follows"; \
-	  $(MAKE) --no-print-directory eco-repair && $(MAKE) --no-print-directory eco-vt; \
-	fi
+	@round=0; \
+	while :; do \
+	  read -r _ setup _ hold _ slew _ limit _ over < $(FINAL_RESULTS)/slack.txt; \
+	  if [ -z "$$over" ]; then echo "eco: $(FINAL_RESULTS)/slack.txt unreadable"; exit 1; fi; \
+	  figures="setup $$setup ps, hold $$hold ps, clock pin slew $$slew ps (limit $$limit), $$over pins over their slew limit"; \
+	  if awk "BEGIN { exit !($$setup >= 0 && $$hold >= 0 && $$slew <= $$limit && $$over == 0) }"; then \
+	    echo "eco: $$figures after $$round repair rounds; no repair round follows"; break; \
+	  fi; \
+	  if [ $$round -ge $(ECO_REPAIR_ROUNDS) ]; then \
+	    echo "eco: $$figures after $$round repair rounds, the most that ECO_REPAIR_ROUNDS allows; sign-off judges the result"; break; \
+	  fi; \
+	  round=$$((round + 1)); \
+	  echo "eco: $$figures; repair round $$round follows"; \
+	  from=""; if [ $$round -gt 1 ]; then from=final; fi; \
+	  $(MAKE) --no-print-directory eco-repair ECO_FROM=$$from || exit 1; \
+	  $(MAKE) --no-print-directory eco-vt || exit 1; \
+	  $(MAKE) --no-print-directory eco-slack VARIANT=final || exit 1; \
+	done
 
 # The decision's figures, read in a session of their own from the final
 # report's database and extraction (flow/scripts/eco_slack.tcl).
@@ -105,9 +120,14 @@ eco-vt-routed:
 	$(MAKE) --no-print-directory eco-vt-swaps
 	$(MAKE) --no-print-directory eco-finish VARIANT=final
 
+# ECO_FROM names the variant whose final database the round repairs; empty
+# for the routed database.
 eco-repair:
-	$(call run,babol_wme,eco_repair) ECO_RESULTS=$(ECO_RESULTS)
+	$(MAKE) --no-print-directory eco-repair-run VARIANT=$(ECO_FROM)
 	$(MAKE) --no-print-directory eco-finish VARIANT=eco
+
+eco-repair-run:
+	$(call run,babol_wme,eco_repair) ECO_RESULTS=$(ECO_RESULTS)
 
 eco-vt:
 	$(MAKE) --no-print-directory eco-vt-swaps VARIANT=eco

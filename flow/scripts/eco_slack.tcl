@@ -38,6 +38,15 @@ foreach pin [get_pins -hierarchical */CLK] {
 if { $clock_pins == 0 } {
   error "eco_slack: no clock pin found"
 }
+# Data and clock pins over their slew limit (the libraries' and the
+# SDC's), over the corners loaded: on the clean run of 6d9a1be the repair
+# round's router left one net's loads at 348.7 ps against 320 ps, which no
+# figure above showed.
+set slew_violations [sta::max_slew_violation_count]
+set slew_slack [sta::max_slew_check_slack]
+if { ![string is integer -strict $slew_violations] || ![string is double -strict $slew_slack] } {
+  error "eco_slack: no slew check ($slew_violations, $slew_slack)"
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 foreach { name value } [list setup $setup hold $hold] {
@@ -50,7 +59,9 @@ set output $::env(ECO_RESULTS)
 file mkdir $output
 set handle [open $output/slack.txt w]
 puts $handle "setup [format %.2f $setup] hold [format %.2f $hold]\
- clock_slew [format %.2f $clock_slew] clock_limit $::env(ECO_CLOCK_SLEW)"
+ clock_slew [format %.2f $clock_slew] clock_limit $::env(ECO_CLOCK_SLEW)\
+ slew_violations $slew_violations"
 close $handle
 puts "eco_slack: setup [format %.2f $setup] ps, hold [format %.2f $hold] ps,\
- worst clock pin slew [format %.2f $clock_slew] ps of $clock_pins pins (limit $::env(ECO_CLOCK_SLEW) ps)"
+ worst clock pin slew [format %.2f $clock_slew] ps of $clock_pins pins (limit $::env(ECO_CLOCK_SLEW) ps),\
+ $slew_violations pins over their slew limit (worst slack [format %.2f $slew_slack] ps)"
