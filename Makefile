@@ -87,9 +87,10 @@ ECO_RESULTS   = $(CURDIR)/build/flow/babol_wme-eco/results
 FINAL_RESULTS = $(CURDIR)/build/flow/babol_wme-final/results
 ECO_REPAIR_ROUNDS = 2
 
-.PHONY: eco eco-slack eco-repair eco-repair-run eco-vt eco-vt-routed eco-vt-swaps eco-finish
+.PHONY: eco eco-slack eco-skew eco-repair eco-repair-run eco-vt eco-vt-routed eco-vt-swaps eco-finish
 eco:
 	$(MAKE) --no-print-directory eco-vt-routed
+	$(MAKE) --no-print-directory eco-skew VARIANT=final
 	$(MAKE) --no-print-directory eco-slack VARIANT=final
 	@round=0; \
 	while :; do \
@@ -107,6 +108,7 @@ eco:
 	  from=""; if [ $$round -gt 1 ]; then from=final; fi; \
 	  $(MAKE) --no-print-directory eco-repair ECO_FROM=$$from || exit 1; \
 	  $(MAKE) --no-print-directory eco-vt || exit 1; \
+	  $(MAKE) --no-print-directory eco-skew VARIANT=final || exit 1; \
 	  $(MAKE) --no-print-directory eco-slack VARIANT=final || exit 1; \
 	done
 
@@ -115,6 +117,18 @@ eco:
 eco-slack:
 	rm -f $(FINAL_RESULTS)/slack.txt
 	$(call run,babol_wme,eco_slack) ECO_RESULTS=$(FINAL_RESULTS)
+
+# Launch clocks made earlier on the setup paths that the threshold round
+# leaves short, by faster flavors of the buffers that feed only their
+# launching macro or register (flow/scripts/eco_skew.tcl), on the final
+# database; the final report is written again where a swap was kept.
+# Call with VARIANT=final.
+eco-skew:
+	$(call run,babol_wme,eco_skew) ECO_RESULTS=$(FINAL_RESULTS)
+	if [ -s $(FINAL_RESULTS)/skew.txt ]; then \
+	  $(call run,babol_wme,eco_apply) ECO_RESULTS=$(FINAL_RESULTS) ECO_LIST=skew && \
+	  $(MAKE) --no-print-directory eco-finish VARIANT=final; \
+	fi
 
 eco-vt-routed:
 	$(MAKE) --no-print-directory eco-vt-swaps

@@ -21,7 +21,13 @@ proc wire_count { block } {
 }
 set wires_before [wire_count $block]
 
-set swaps [open $output/swaps.txt]
+# The list's name: swaps (the threshold round, with prune.txt) or skew
+# (eco_skew.tcl), one swap a line
+set list swaps
+if { [info exists ::env(ECO_LIST)] && $::env(ECO_LIST) ne "" } {
+  set list $::env(ECO_LIST)
+}
+set swaps [open $output/$list.txt]
 set count 0
 while { [gets $swaps line] >= 0 } {
   # Split on the space, not as a Tcl list: names carry escaped brackets
@@ -44,7 +50,7 @@ close $swaps
 # branch that served it (eco_prune.tcl), from a list of names one a line
 source $::env(FLOW_SCRIPTS)/eco_prune.tcl
 set pruned 0
-if { [file exists $output/prune.txt] } {
+if { $list eq "swaps" && [file exists $output/prune.txt] } {
   set handle [open $output/prune.txt]
   while { [gets $handle name] >= 0 } {
     set name [string trim $name]

@@ -42,30 +42,7 @@ foreach inst [$block getInsts] {
 set instances_before [llength [$block getInsts]]
 
 # ---------------------------------------------------------------- flavors
-# The scan flops stand in DONT_USE_CELLS only to keep synthesis and repair
-# from placing new ones; a flop already there may change its flavor.
-proc allowed { name } {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if { $pattern ne "SDF*" && [string match $pattern $name] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-# The next faster flavor of a master with its size, or "" where none is
-proc faster_twin { master } {
-  if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> base flavor] } {
-    return ""
-  }
-  set next [dict get {R L L SL} $flavor]
-  set twin [[ord::get_db] findMaster $base$next]
-  if { $twin eq "NULL" || $twin eq "" || ![allowed [$twin getName]]
-       || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
-    return ""
-  }
-  return $twin
-}
+source $::env(FLOW_SCRIPTS)/eco_flavor.tcl
 
 # Instances of the data part of a path, from its capturing flop back to
 # its launching flop; macros are left out. The path's pins run from the
@@ -207,18 +184,6 @@ for { set round 1 } { $round <= 6 } { incr round } {
 # above are taken back, and the other cells from the launching flop to
 # the last gate become one flavor slower (SL to L, L to R), each only
 # while the setup slack at its output stays at ECO_VT_MARGIN or more.
-proc slower_twin { master } {
-  if { ![regexp {^(.*_ASAP7_75t_)(L|SL)$} [$master getName] -> base flavor] } {
-    return ""
-  }
-  set next [dict get {SL L L R} $flavor]
-  set twin [[ord::get_db] findMaster $base$next]
-  if { $twin eq "NULL" || $twin eq "" || ![allowed [$twin getName]]
-       || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
-    return ""
-  }
-  return $twin
-}
 
 # Each instance of a path's data part with the first pin of it that the
 # path meets: the capturing flop's data pin, else the instance's output
