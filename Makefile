@@ -64,20 +64,23 @@ route: synth
 finish: synth
 	$(call orfs,$(LEVEL)) finish
 
-# Repair of the routed top, each round with its final report and GDS in a
-# folder of its own. eco, part of make signoff, first swaps thresholds on
-# the routed database itself, every wire kept (flow/scripts/eco_vt.tcl,
-# eco_apply.tcl), into build/flow/babol_wme-final, which sign-off and the
-# project's checks read. Only where setup or hold is still below zero
-# after the swaps, a register clock pin over ECO_CLOCK_SLEW or any pin
-# over its slew limit (slack.txt there, written by eco-slack in a fresh
-# session) does a repair round follow: it repairs slew, setup and hold
-# with the routed wires' extraction, adds and moves cells, and routes the
-# nets it touched again (eco_repair.tcl, build/flow/babol_wme-eco). Its
-# router rewires the whole top (about 100 minutes), so the threshold round
-# then runs again on its result, into build/flow/babol_wme-final, and the
-# figures are read again. The first repair round starts from the routed
-# database, a later one from the last final database, up to
+# Repair of the routed top, each round with its final report and GDS in
+# a folder of its own. eco, part of make signoff, first swaps thresholds
+# on the routed database itself, every wire kept
+# (flow/scripts/eco_vt.tcl, eco_apply.tcl), into
+# build/flow/babol_wme-final, which sign-off and the project's checks
+# read, and makes the launch clocks of setup paths still short earlier
+# where a launch has clock buffers of its own (eco-skew). Only where
+# setup or hold is still below zero after that, a register clock pin
+# over ECO_CLOCK_SLEW or any pin over its slew limit (slack.txt there,
+# written by eco-slack in a fresh session) does a repair round follow:
+# it repairs slew, setup and hold with the routed wires' extraction,
+# adds and moves cells, and routes the nets it touched again
+# (eco_repair.tcl, build/flow/babol_wme-eco). Its router rewires the
+# whole top (about 100 minutes), so the threshold round then runs again
+# on its result, into build/flow/babol_wme-final, followed by eco-skew,
+# and the figures are read again. The first repair round starts from the
+# routed database, a later one from the last final database, up to
 # ECO_REPAIR_ROUNDS rounds: on the clean run of 6d9a1be one round left
 # -5.8 ps of setup and 36 pins over their slew limit, both made by its
 # router (runs/clean_signoff.rst). On the routed fifth tree the swaps

@@ -192,8 +192,9 @@ global placement is most of what remains.
 | `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top (the top's synthesis beside the partition's flow, on the kept pin stub), the CI checks, `signoff run --early` on both levels, and the bad-input tests of the floorplan check and the stub check |
 | `make signoff` | every level from a clean checkout to GDS, the top's ECO (a threshold round, and repair rounds where its figures miss), the hand-off views, both sign-off runs and the project's checks; the partition's views and sign-off run beside the top's flow, and the top's sign-off beside the checks and the top's views (at most 13 threads); it takes hours |
 | `make finish LEVEL=wme_edit` | one level to GDS (`make cts`, `global-route`, `route` stop earlier) |
-| `make eco` | the routed top's ECO, part of `make signoff`: `make eco-vt-routed`, then, while setup or hold is below zero, a register clock pin is over `ECO_CLOCK_SLEW` at SS or any pin is over its slew limit, up to `ECO_REPAIR_ROUNDS` (2) rounds of `make eco-repair` (the first from the routed database, a later one with `ECO_FROM=final`), `make eco-vt` and `make eco-slack VARIANT=final` |
+| `make eco` | the routed top's ECO, part of `make signoff`: `make eco-vt-routed` and `make eco-skew VARIANT=final`, then, while setup or hold is below zero, a register clock pin is over `ECO_CLOCK_SLEW` at SS or any pin is over its slew limit, up to `ECO_REPAIR_ROUNDS` (2) rounds of `make eco-repair` (the first from the routed database, a later one with `ECO_FROM=final`), `make eco-vt`, `make eco-skew VARIANT=final` and `make eco-slack VARIANT=final` |
 | `make eco-vt-routed` | the threshold round on the routed database itself, into build/flow/babol_wme-final |
+| `make eco-skew VARIANT=final` | on build/flow/babol_wme-final, the buffers that feed only the launching macro or register of a setup path still short made one flavor faster, same size, each kept only where the worst setup slack improves, hold stays at `ECO_VT_HOLD_MARGIN` and no pin goes over its slew limit (flow/scripts/eco_skew.tcl); the final report is written again where a swap was kept |
 | `make eco-slack VARIANT=final` | worst setup, hold and register clock pin slew of build/flow/babol_wme-final and its count of pins over their slew limit, read in a session of its own from the final report's database and extraction, into slack.txt there, on which `make eco` decides (flow/scripts/eco_slack.tcl) |
 | `make eco-repair` | the repair round, from build/flow/babol_wme or, with `ECO_FROM=final`, from build/flow/babol_wme-final, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); its router rewires the whole top |
 | `make eco-vt` | the threshold round on the repair round's routed result, into build/flow/babol_wme-final, which sign-off and the checks read: cells on paths short of 10 ps made one flavor faster, same size only, every wire kept (flow/scripts/eco_vt.tcl, eco_apply.tcl) |
