@@ -73,61 +73,58 @@ Release 1.0 (4f094b7) is signed off at both levels (SIGNOFF PASS, also
 with `--release`). Its top was made by the recipe's steps run one at a
 time; one clean `make signoff` of the top is not yet signed off.
 
-The latest run, a clean `make signoff` of 6d9a1be from an empty build
+The last clean run, a `make signoff` of 6d9a1be from an empty build
 folder (runs/clean_signoff.rst, run of 6d9a1be), gave SIGNOFF PASS at
-`wme_edit` (27 checks) and SIGNOFF FAIL at `babol_wme` on slack, electrical, rtl and record: setup
--5.8 ps at SS on one of 16,435 endpoints (a key RAM read to a lane's
-keystream register) and 26 data pins over 320 ps of slew at SS (worst
-328.1 ps), all loads of one 94-pin net behind a single buffer; rtl reports
-537 registers, six `hrdata` outputs and two partition inputs that
-differ from the RTL (the same check passed on the sixth tree's run; the
-synthesis netlists differ only in net names, the check fell back to its
-third reading under the full run's load, and alone beside drc at
-patience 40 it passes on the same databases); record fails on the setup slack alone (-5.8 ps
-against 15.9 ps recorded); 25 checks passed, drc, gatesim, lvs, ir,
-power, mutants and goals among them, with hold +3.0 ps at FF, workload
-power 43.45 mW and cell area 10,400 um2.
-Flat timing, run alone afterwards on the same databases, fails on the same setup endpoint (-5.8 ps at SS; hold +3.0 ps at FF). The project checks passed but the
-top's clock report: scan flush (20 chains, 8,233 flops at the top),
-reset, power cycle, clamp, SLVT share, both floorplan checks and the
-views. The run took 5 h 49 min from the start to the top's drc check (the ECO's repair round 114 min, its detailed
-routing 106 min of that).
+`wme_edit` (27 checks) and SIGNOFF FAIL at `babol_wme` on slack,
+electrical, rtl and record: setup -5.8 ps at SS on one of 16,435
+endpoints (a key RAM read to a lane's keystream register) and 26 data
+pins over 320 ps of slew at SS (worst 328.1 ps), all loads of one 94-pin
+net behind a single buffer; rtl reports 537 registers, six `hrdata`
+outputs and two partition inputs that differ from the RTL; 25 checks
+passed, drc, gatesim, lvs, ir, power, mutants and goals among them, with
+hold +3.0 ps at FF, workload power 43.45 mW and cell area 10,400 um2.
+Flat timing, run alone afterwards on the same databases, fails on the
+same setup endpoint (-5.8 ps at SS; hold +3.0 ps at FF). The project
+checks passed but the top's clock report. The run took 5 h 49 min from
+the start to the top's drc check.
+
+A seeded run from that run's final database (runs/clean_signoff.rst,
+section "Second repair round and launch clocks"; not from an empty
+build folder) ran a second repair round, a threshold round and the
+launch-clock stage of 016af77 (`make eco-skew`): the top's full
+sign-off then failed on rtl alone, with 28 checks passing, slack
+(+11.9 ps setup at SS, +11.6 ps hold at FF) and electrical (no pin
+over its slew limit) among them. The rtl check failed there after
+3,361 s at patience 40 on the same points, and passed with `--only rtl`
+on the same database in 150 s.
 
 Closed in this round:
 
-- `make eco` decides whether the repair round follows on figures read in
-  a session of its own from the written database and extraction
-  (flow/scripts/eco_slack.tcl, bb79a6b), no longer on the swap session's
-  closing figures, which do not hold after flops change flavor (that
-  session closed at -357.56 ps of setup on the sixth tree's run, where
-  the fresh reading and sign-off gave +1.16 ps). On the clean run's
-  threshold round database it read the swap session's figures
-  (-9.47 ps, +4.48 ps, clock pin 114.1 ps), so the run of 6d9a1be took
-  the branch that bb79a6b takes. The script stops with an error where
-  the extraction is missing (tried once on a copy).
-- The repeaters of 19b0df6 are routed in detail: the clean run's final
-  top has 9 tree pins over 60 ps at SS (worst 128.3 ps) against the
-  sixth tree's 34 (worst 176.4 ps).
-- CI: a clean `make ci` (NUM_CORES=4, empty HOME) passed at bb79a6b in
-  1,269 s beside the clean run's repair round.
+- `make eco` repeats the repair round, up to `ECO_REPAIR_ROUNDS` (2),
+  while the fresh figures miss, and counts pins over their slew limit
+  among them (d363f54).
+- `make eco-skew` (flow/scripts/eco_skew.tcl, 016af77) gives a short
+  endpoint's launch clock buffers a faster flavor of the same size
+  after each threshold round, every wire kept: on the seeded run it took
+  the one short endpoint from -6.80 to +12.09 ps with 3 swaps, hold
+  unchanged.
+- CI: the landed `.ci/run` of b80fe3f passed in 899 s.
 
 Open, in `signoff/pending` with its figure:
 
 - The clean run of 6d9a1be fails the top's sign-off (row clean_signoff)
   on slack, electrical, rtl and record (setup slack):
-  - setup -5.8 ps at SS (row top_setup): the last threshold round found
-    no faster flavor of the same size on the path, and `make eco` runs
-    nothing after it; a fresh session with the flow's extraction reads
-    the same -5.81 ps;
-  - data slew (row top_data_slew): 26 pins at up to 328.1 ps against
-    320, loads of `u_lane_pool/net10429` (94 pins behind one BUFx10 set
-    by placement's repair), which the repair round's design repair left
-    just under the limit on the flow's extraction.
-  - rtl (row top_rtl): 537 registers, six `hrdata` outputs and two
-    partition inputs differ from the RTL; the synthesis netlist differs
-    from the sixth tree's run, where the check passed; not yet read.
-  The next step is a repair stage after the last threshold round, on the
-  fresh reading, with a slew margin; it has not been written or run.
+  - setup -5.8 ps at SS (row top_setup) and data slew (row
+    top_data_slew, 26 pins at up to 328.1 ps, loads of
+    `u_lane_pool/net10429`, 94 pins behind one BUFx10 set by placement's
+    repair, which the repair round's full reroute made more resistive):
+    both met on the seeded run above, which is not a clean run;
+  - rtl (row top_rtl): fails in every full run on the same points, and
+    passes with `--only rtl` on the same databases; the synthesis
+    netlists differ only in net names.
+- A clean `make signoff` of b80fe3f (with the stages above) was started
+  from an empty build folder and spans sessions; its record follows in
+  runs/clean_signoff.rst.
 - The top's clock tree misses the budget of section 8.1 (row
   clock_report): on the clean run's final database clk register skew
   62.6 ps at SS against 50 (46.6 ps at FF, hclk 36.9 and 30.7 ps meet
@@ -136,8 +133,8 @@ Open, in `signoff/pending` with its figure:
   pin channel (runs/clock_skew_cause.rst, section 10); leaf buffers moved
   to their registers (trial 8), clock layers from M5 up (trial 12) and
   repeaters on slow tree nets (trial 15, now routed) each missed it.
-- A full `make signoff` takes about 5.5 hours on this machine; the ECO's
-  repair round rewires most of the top.
+- A full `make signoff` takes about 6 to 8 hours on this machine: each
+  of the ECO's repair rounds rewires most of the top (about 2 hours).
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on release 1.0's final databases; on the
