@@ -90,7 +90,7 @@ ECO_RESULTS   = $(CURDIR)/build/flow/babol_wme-eco/results
 FINAL_RESULTS = $(CURDIR)/build/flow/babol_wme-final/results
 ECO_REPAIR_ROUNDS = 2
 
-.PHONY: eco eco-slack eco-skew eco-repair eco-repair-run eco-vt eco-vt-routed eco-vt-swaps eco-finish
+.PHONY: eco eco-slack eco-skew eco-repair eco-repair-steps eco-repair-run eco-vt eco-vt-routed eco-vt-swaps eco-finish
 eco:
 	$(MAKE) --no-print-directory eco-vt-routed
 	$(MAKE) --no-print-directory eco-skew VARIANT=final
@@ -138,8 +138,18 @@ eco-vt-routed:
 	$(MAKE) --no-print-directory eco-finish VARIANT=final
 
 # ECO_FROM names the variant whose final database the round repairs; empty
-# for the routed database.
+# for the routed database. A round whose input database, flow, constraints,
+# Makefile and views are unchanged is copied from build/eco-cache rather
+# than run again (flow/scripts/eco_cache.py), so that a make signoff
+# stopped after a round resumes behind it.
+ECO_CACHE_SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE=$(DONT_USE) ECO_FROM=$(ECO_FROM)
+
 eco-repair:
+	ECO_CACHE_SETTINGS='$(ECO_CACHE_SETTINGS)' python3 flow/scripts/eco_cache.py repair \
+	  build/flow/babol_wme$(if $(ECO_FROM),-$(ECO_FROM))/results build/flow/babol_wme-eco -- \
+	  $(MAKE) --no-print-directory eco-repair-steps ECO_FROM=$(ECO_FROM)
+
+eco-repair-steps:
 	$(MAKE) --no-print-directory eco-repair-run VARIANT=$(ECO_FROM)
 	$(MAKE) --no-print-directory eco-finish VARIANT=eco
 
@@ -158,6 +168,27 @@ eco-vt-swaps:
 eco-finish:
 	$(call orfs,babol_wme) do-6_report do-gds
 	cp $(CURDIR)/$(call work,babol_wme)/results/6_1_fill.sdc $(CURDIR)/$(call work,babol_wme)/results/6_final.sdc
+
+# A round is copied back only for the same input content, and a missing
+# input stops it.
+CACHE_TEST = $(CURDIR)/build/tests/eco_cache
+
+.PHONY: test-eco-cache
+test-eco-cache: macro-views
+	rm -rf $(CACHE_TEST) && mkdir -p $(CACHE_TEST)/input
+	for name in 6_final.def 6_final.v 6_final.sdc; do echo first > $(CACHE_TEST)/input/$$name; done
+	step="mkdir -p $(CACHE_TEST)/output && date +%s%N >> $(CACHE_TEST)/runs.txt && cp $(CACHE_TEST)/runs.txt $(CACHE_TEST)/output/"; \
+	export ECO_CACHE=$(CACHE_TEST)/cache; \
+	python3 flow/scripts/eco_cache.py test $(CACHE_TEST)/input $(CACHE_TEST)/output -- sh -c "$$step" && \
+	rm -rf $(CACHE_TEST)/output && \
+	python3 flow/scripts/eco_cache.py test $(CACHE_TEST)/input $(CACHE_TEST)/output -- sh -c "$$step" && \
+	test "$$(wc -l < $(CACHE_TEST)/runs.txt)" -eq 1 && test -s $(CACHE_TEST)/output/runs.txt && \
+	echo second > $(CACHE_TEST)/input/6_final.def && \
+	python3 flow/scripts/eco_cache.py test $(CACHE_TEST)/input $(CACHE_TEST)/output -- sh -c "$$step" && \
+	test "$$(wc -l < $(CACHE_TEST)/runs.txt)" -eq 2 && \
+	rm $(CACHE_TEST)/input/6_final.v && \
+	! python3 flow/scripts/eco_cache.py test $(CACHE_TEST)/input $(CACHE_TEST)/output -- sh -c "$$step"
+	@echo "test-eco-cache: PASS"
 
 # A swap that would change a cell's footprint must stop the stage.
 ECO_TEST = $(CURDIR)/build/tests/eco_apply

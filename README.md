@@ -193,7 +193,7 @@ global placement is most of what remains.
 | `make eco-vt-routed` | the threshold round on the routed database itself, into build/flow/babol_wme-final |
 | `make eco-skew VARIANT=final` | on build/flow/babol_wme-final, the buffers that feed only the launching macro or register of a setup path still short made one flavor faster, same size, each kept only where the worst setup slack improves, hold stays at `ECO_VT_HOLD_MARGIN` and no pin goes over its slew limit (flow/scripts/eco_skew.tcl); the final report is written again where a swap was kept |
 | `make eco-slack VARIANT=final` | worst setup, hold and register clock pin slew of build/flow/babol_wme-final and its count of pins over their slew limit, read in a session of its own from the final report's database and extraction, into slack.txt there, on which `make eco` decides (flow/scripts/eco_slack.tcl) |
-| `make eco-repair` | the repair round, from build/flow/babol_wme or, with `ECO_FROM=final`, from build/flow/babol_wme-final, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); its router rewires the whole top |
+| `make eco-repair` | the repair round, from build/flow/babol_wme or, with `ECO_FROM=final`, from build/flow/babol_wme-final, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); its router rewires the whole top. A round whose input DEF, netlist and SDC, flow, constraints, Makefile and views are unchanged is copied back from build/eco-cache instead (flow/scripts/eco_cache.py; `make test-eco-cache`) |
 | `make eco-vt` | the threshold round on the repair round's routed result, into build/flow/babol_wme-final, which sign-off and the checks read: cells on paths short of 10 ps made one flavor faster, same size only, every wire kept (flow/scripts/eco_vt.tcl, eco_apply.tcl) |
 | `make clock-report CLOCK_SPEF=global_route CLOCK_ODB=build/flow/%/results/5_1_grt.odb CLOCK_FOLDER_babol_wme=babol_wme` | the clock budgets of a tree judged on the globally routed database |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode for both levels, with the UPF, in build/views/LEVEL |
