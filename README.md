@@ -48,17 +48,17 @@ since (runs/second_closure.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner | `signoff run signoff/wme_edit.toml --release`, 4f094b7 |
-| Main clock at SS, top | 1.0 GHz | setup +15.9 ps at SS, hold +3.1 ps at FF, every mode and corner; sixth tree's run: setup +1.2 ps, hold +6.9 ps (top sign-off fails record alone, cell area); clean run of 6d9a1be: setup **-5.8 ps** at SS on 1 endpoint, hold +3.0 ps at FF (top sign-off fails slack and electrical) | third closure run, `signoff run signoff/babol_wme.toml --release`, 4f094b7; run of 99dd128; run of 6d9a1be |
+| Main clock at SS, top | 1.0 GHz | setup +15.9 ps at SS, hold +3.1 ps at FF, every mode and corner; sixth tree's run: setup +1.2 ps, hold +6.9 ps (top sign-off fails record alone, cell area); clean run of 6d9a1be: setup **-5.8 ps** at SS on 1 endpoint, hold +3.0 ps at FF (top sign-off fails slack and electrical); clean run of b80fe3f: setup +12.5 ps at SS, hold +12.3 ps at FF, SIGNOFF PASS at both levels, flat timing the same | third closure run, `signoff run signoff/babol_wme.toml --release`, 4f094b7; run of 99dd128; run of 6d9a1be; `make signoff`, run of b80fe3f |
 | Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in all 12 runs, on RTL and both netlists | both release runs |
 | Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received | both release runs |
 | Cells | about 52,000 | 83,055 at the top after synthesis (sign-off's count), 2,470 in the partition | both release runs |
 | SLVT share | at most 28% of instances | 0.92% at the top, 0.64% in the partition | `make slvt-share`, third closure run |
 | Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,915 um2 (235.5 x 148.2 um), 54.3% | `make check-floorplan`, third closure run |
-| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.42% | third closure run, release run |
+| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.42%; worst 1.88% in the clean run of b80fe3f | third closure run, release run; run of b80fe3f |
 | Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | both release runs |
-| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps; fifth tree's run: top clk 59.0 ps, hclk 41.5 ps at SS, still **not met**; sixth tree's run: clk 64.1 ps at SS and 48.2 ps at FF, hclk 36.1 and 28.3 ps, 34 tree pins over 60 ps at SS, **not met**; clean run of 6d9a1be: clk 62.6 ps at SS and 46.6 ps at FF, hclk 36.9 and 30.7 ps, 9 tree pins over 60 ps at SS (worst 128.3 ps), **not met** | `make clock-report`, third closure run; run of 1d72ccd; run of 99dd128; run of 6d9a1be |
+| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps; fifth tree's run: top clk 59.0 ps, hclk 41.5 ps at SS, still **not met**; sixth tree's run: clk 64.1 ps at SS and 48.2 ps at FF, hclk 36.1 and 28.3 ps, 34 tree pins over 60 ps at SS, **not met**; clean run of 6d9a1be: clk 62.6 ps at SS and 46.6 ps at FF, hclk 36.9 and 30.7 ps, 9 tree pins over 60 ps at SS (worst 128.3 ps), **not met**; clean run of b80fe3f: clk 63.2 ps at SS and 46.3 ps at FF, hclk 36.6 and 30.6 ps, 9 tree pins over 60 ps at SS (worst 124.8 ps), **not met** | `make clock-report`, third closure run; run of 1d72ccd; run of 99dd128; run of 6d9a1be; run of b80fe3f |
 | Clock-pin slew | 60 ps | 56.8 ps at TT at the top (worst of 7,749 pins); partition passes | both release runs |
-| Data slew | 320 ps | no pin over at any corner, both levels | both release runs |
+| Data slew | 320 ps | no pin over at any corner, both levels; the same in the clean run of b80fe3f | both release runs; run of b80fe3f |
 | Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | top release run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (top) | top release run |
 
@@ -71,75 +71,64 @@ OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 Release 1.0 (4f094b7) is signed off at both levels (SIGNOFF PASS, also
 with `--release`). Its top was made by the recipe's steps run one at a
-time; one clean `make signoff` of the top is not yet signed off.
+time.
 
-The last clean run, a `make signoff` of 6d9a1be from an empty build
-folder (runs/clean_signoff.rst, run of 6d9a1be), gave SIGNOFF PASS at
-`wme_edit` (27 checks) and SIGNOFF FAIL at `babol_wme` on slack,
-electrical, rtl and record: setup -5.8 ps at SS on one of 16,435
-endpoints (a key RAM read to a lane's keystream register) and 26 data
-pins over 320 ps of slew at SS (worst 328.1 ps), all loads of one 94-pin
-net behind a single buffer; rtl reports 537 registers, six `hrdata`
-outputs and two partition inputs that differ from the RTL; 25 checks
-passed, drc, gatesim, lvs, ir, power, mutants and goals among them, with
-hold +3.0 ps at FF, workload power 43.45 mW and cell area 10,400 um2.
-Flat timing, run alone afterwards on the same databases, fails on the
-same setup endpoint (-5.8 ps at SS; hold +3.0 ps at FF). The project
-checks passed but the top's clock report. The run took 5 h 49 min from
-the start to the top's drc check.
-
-A seeded run from that run's final database (runs/clean_signoff.rst,
-section "Second repair round and launch clocks"; not from an empty
-build folder) ran a second repair round, a threshold round and the
-launch-clock stage of 016af77 (`make eco-skew`): the top's full
-sign-off then failed on rtl alone, with 28 checks passing, slack
-(+11.9 ps setup at SS, +11.6 ps hold at FF) and electrical (no pin
-over its slew limit) among them. The rtl check failed there after
-3,361 s at patience 40 on the same points, and passed with `--only rtl`
-on the same database in 150 s.
+One `make signoff` from an empty build folder has since given SIGNOFF
+PASS at both levels (runs/clean_signoff.rst, section "Clean run of
+b80fe3f"): `wme_edit` with 27 checks passing and `babol_wme` with 29,
+setup +12.5 ps at SS, hold +12.3 ps at FF, no data pin over its slew
+limit, workload power 43.45 mW, IR drop 1.88 % and cell area 10,403 um2.
+The run spanned two sessions: it was started at d363f54, moved to
+b80fe3f before its ECO and to e61e8ed during the ECO's first repair
+round (those commits touch only the ECO's scripts and Makefile targets,
+the repair rounds' cache and documents), stopped once in that round and
+resumed in the same folder. Its ECO took a threshold round, the
+launch-clock stage and two repair rounds. Flat timing on the same
+databases passes (+12.5 ps setup at SS, +12.3 ps hold at FF), as do the
+scan flush, reset, power-cycle, clamp, SLVT-share and both floorplan
+checks and the views. `make signoff` still exits with an error, since
+the top misses the clock budgets of section 8.1 in `make clock-report`
+(row clock_report below).
 
 Closed in this round:
 
-- `make eco` repeats the repair round, up to `ECO_REPAIR_ROUNDS` (2),
-  while the fresh figures miss, and counts pins over their slew limit
-  among them (d363f54).
-- `make eco-skew` (flow/scripts/eco_skew.tcl, 016af77) gives a short
-  endpoint's launch clock buffers a faster flavor of the same size
-  after each threshold round, every wire kept: on the seeded run it took
-  the one short endpoint from -6.80 to +12.09 ps with 3 swaps, hold
-  unchanged.
+- The top's setup (-5.8 ps in the run of 6d9a1be) and data slew (26
+  pins over 320 ps there) are met by `make eco`'s launch-clock stage
+  (`make eco-skew`, flow/scripts/eco_skew.tcl, 016af77) and a second
+  repair round (d363f54).
+- The rtl check passed inside the full run (1,801 s), where it had
+  failed in the two full runs before on the same kind of database while
+  passing alone on them (runs/clean_signoff.rst, "Second repair round
+  and launch clocks"). Its verdict on this top has thus varied between
+  full runs, and the cause was not found from outside the command.
+- `make eco-repair` keeps each repair round under a key of its inputs'
+  content and copies a saved round back (flow/scripts/eco_cache.py,
+  e61e8ed), so that a stopped `make signoff` resumes behind its last
+  round.
 - CI: the landed `.ci/run` of b80fe3f passed in 899 s.
 
 Open, in `signoff/pending` with its figure:
 
-- The clean run of 6d9a1be fails the top's sign-off (row clean_signoff)
-  on slack, electrical, rtl and record (setup slack):
-  - setup -5.8 ps at SS (row top_setup) and data slew (row
-    top_data_slew, 26 pins at up to 328.1 ps, loads of
-    `u_lane_pool/net10429`, 94 pins behind one BUFx10 set by placement's
-    repair, which the repair round's full reroute made more resistive):
-    both met on the seeded run above, which is not a clean run;
-  - rtl (row top_rtl): fails in every full run on the same points, and
-    passes with `--only rtl` on the same databases; the synthesis
-    netlists differ only in net names.
-- A clean `make signoff` of b80fe3f (with the stages above) was started
-  from an empty build folder and spans sessions; its record follows in
-  runs/clean_signoff.rst.
 - The top's clock tree misses the budget of section 8.1 (row
   clock_report): on the clean run's final database clk register skew
-  62.6 ps at SS against 50 (46.6 ps at FF, hclk 36.9 and 30.7 ps meet
-  it), and 9 tree pins over 60 ps at SS. The cause is the router's
-  detours of lane pool clock nets whose drivers stand in the key RAM's
-  pin channel (runs/clock_skew_cause.rst, section 10); leaf buffers moved
-  to their registers (trial 8), clock layers from M5 up (trial 12) and
-  repeaters on slow tree nets (trial 15, now routed) each missed it.
-- A full `make signoff` takes about 6 to 8 hours on this machine: each
-  of the ECO's repair rounds rewires most of the top (about 2 hours).
+  63.2 ps at SS against 50 (46.3 ps at FF, hclk 36.6 and 30.6 ps meet
+  it), and 9 tree pins over 60 ps at SS (worst 124.8 ps). The sign-off
+  command's own clock checks, which judge clock-pin slew at TT, pass.
+  The cause is the router's detours of lane pool clock nets whose
+  drivers stand in the key RAM's pin channel (runs/clock_skew_cause.rst,
+  section 10); leaf buffers moved to their registers (trial 8), clock
+  layers from M5 up (trial 12) and repeaters on slow tree nets (trial
+  15) each missed it.
+- A full `make signoff` takes about 8 hours of run time on this
+  machine, each of the ECO's repair rounds about 1.5 of them, so it can
+  span sessions; with
+  the rounds saved, a resumed run repeats only the steps after the last
+  saved round.
 
 The project's own checks, which the sign-off command does not make, are
 listed below with their results on release 1.0's final databases; on the
-fifth tree's run they all passed but the top's clock report (Status
-above, runs/clean_signoff.rst).
+fifth tree's run and on the clean run of b80fe3f they all passed but the
+top's clock report (Status above, runs/clean_signoff.rst).
 
 | Check | Command | Result on the final databases |
 |---|---|---|
