@@ -23,18 +23,15 @@ the clock skew budget of section 8.1 at the top (below), which the
 sign-off command does not judge and the project's `make clock-report`
 does.
 
-A clean `make signoff` from a fresh clone does not yet give SIGNOFF PASS
-at the top (runs/clean_signoff.rst). The release top's placement had been
-made on the partition's previous timing views, which make did not track,
-so the committed recipe does not rebuild the release's databases. The
-clean run of e0f79ff, with the fourth clock tree, repeats the partition
-byte for byte (SIGNOFF PASS) and routes the top, which passes 27 of the
-command's checks (setup +10.3 ps at SS, hold +8.5 ps at FF, clock-pin
-slew 52.9 ps, IR drop 2.024 % on VDD) but fails two: rtl, which reported
-21 registers of the RTL without a partner in the netlist where the same
-check passed on the release's databases, and record, since the workload
-power rose from 41.34 to 43.45 mW with the new tree. The release's
-figures below therefore stay those of release 1.0.
+A clean `make signoff` from an empty build folder, the run of b80fe3f
+(runs/clean_signoff.rst), gives SIGNOFF PASS at both levels: `wme_edit`
+with 27 checks and `babol_wme` with 29 (setup +12.5 ps at SS, hold
++12.3 ps at FF, workload power 43.45 mW). Its databases are not those
+of release 1.0, whose top's placement had been made on the partition's
+previous timing views, which make did not track; the release's figures
+below therefore stay those of release 1.0, with the clean run's beside
+them where they differ. The clean run misses the same target as the
+release, the clock skew budget of section 8.1 at the top (Status).
 
 ## Targets and measured figures
 
