@@ -149,9 +149,20 @@ eco-repair:
 	  build/flow/babol_wme$(if $(ECO_FROM),-$(ECO_FROM))/results build/flow/babol_wme-eco -- \
 	  $(MAKE) --no-print-directory eco-repair-steps ECO_FROM=$(ECO_FROM)
 
+# The round's router keeps every wire but those of the nets it frees and
+# of neighbours in its violations; route_diff.py lists the nets whose
+# wiring differs from the round's input beyond the freed ones.
+ECO_DIFF = build/flow/babol_wme-eco/reports/route_diff.txt
+
 eco-repair-steps:
 	$(MAKE) --no-print-directory eco-repair-run VARIANT=$(ECO_FROM)
 	$(MAKE) --no-print-directory eco-finish VARIANT=eco
+	mkdir -p $(dir $(ECO_DIFF))
+	-python3 flow/scripts/route_diff.py build/flow/babol_wme$(if $(ECO_FROM),-$(ECO_FROM))/results/6_final.def \
+	  build/flow/babol_wme-eco/results/6_final.def \
+	  --expected $(ECO_RESULTS)/eco_routed_nets.txt > $(ECO_DIFF) 2>&1
+	cat $(ECO_DIFF)
+	grep -q "^route_diff: \(PASS\|FAIL\)" $(ECO_DIFF)
 
 eco-repair-run:
 	$(call run,babol_wme,eco_repair) ECO_RESULTS=$(ECO_RESULTS)
@@ -202,6 +213,40 @@ test-eco-apply:
 	fi
 	grep "would change its footprint" $(ECO_TEST)/run.log
 	@echo "test-eco-apply: PASSED"
+
+# One DEF against itself, against a copy with one wire moved, and against
+# that copy with the moved net listed
+DIFF_TEST = $(CURDIR)/build/tests/route_diff
+DIFF_DEF  = build/flow/wme_edit/results/6_final.def
+
+.PHONY: test-route-diff
+test-route-diff:
+	rm -rf $(DIFF_TEST) && mkdir -p $(DIFF_TEST)
+	sed '0,/+ ROUTED M\([0-9]\) ( \([0-9]*\)/s//+ ROUTED M\1 ( 1\2/' $(DIFF_DEF) > $(DIFF_TEST)/changed.def
+	awk '/^NETS/ { on = 1 } on && /^    - / { name = $$2 } on && /\+ ROUTED/ { print name; exit }' $(DIFF_DEF) > $(DIFF_TEST)/listed.txt
+	python3 flow/scripts/route_diff.py $(DIFF_DEF) $(DIFF_DEF)
+	! python3 flow/scripts/route_diff.py $(DIFF_DEF) $(DIFF_TEST)/changed.def
+	python3 flow/scripts/route_diff.py $(DIFF_DEF) $(DIFF_TEST)/changed.def --expected $(DIFF_TEST)/listed.txt
+	@echo "test-route-diff: PASSED"
+
+# Timing, wire lengths, parasitics and clock arrivals of the global route
+# stage against the routed database, each read in a session of its own
+# (flow/scripts/route_correlation.tcl), joined into build/route_correlation
+CORRELATION_OUT    = $(CURDIR)/build/route_correlation/$(LEVEL)
+CORRELATION_ROUTED = $(CURDIR)/$(call work,$(LEVEL))/results/6_final
+
+.PHONY: route-correlation
+route-correlation:
+	rm -rf $(CORRELATION_OUT) && mkdir -p $(CORRELATION_OUT)
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_correlation.tcl \
+	  RUN_LOG_NAME_STEM=route_correlation_grt CORRELATION_STAGE=global_route CORRELATION_OUT=$(CORRELATION_OUT) \
+	  CORRELATION_GRT_ODB=$(CURDIR)/$(call work,$(LEVEL))/results/5_1_grt.odb \
+	  CORRELATION_GRT_SDC=$(CURDIR)/$(call work,$(LEVEL))/results/5_1_grt.sdc
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_correlation.tcl \
+	  RUN_LOG_NAME_STEM=route_correlation_routed CORRELATION_STAGE=routed CORRELATION_OUT=$(CORRELATION_OUT) \
+	  CORRELATION_ROUTED_ODB=$(CORRELATION_ROUTED).odb CORRELATION_ROUTED_SDC=$(CORRELATION_ROUTED).sdc \
+	  CORRELATION_ROUTED_SPEF=$(CORRELATION_ROUTED).spef
+	python3 flow/scripts/route_correlation.py $(CORRELATION_OUT)
 
 lane:
 	$(MAKE) --no-print-directory place LEVEL=wme_lane

@@ -202,10 +202,10 @@ puts "eco_repair: [dict size $slow_nets] clock nets over [set ::env(ECO_CLOCK_SL
   within [set ::env(ECO_CLOCK_GROUP)] um of their driver and left as they are; $leaf_buffers leaf buffers added"
 global_connect
 # Slew and capacitance with the routed wires, then setup and hold at both
-# corners. The router rewires most of the top after this repair (second
-# closure run: setup +5.1 ps here, -40.6 ps at sign-off; hold +8.1 and
-# +0.2 ps; data slew 1 pin at SS and 25 at FF over 320 ps after a 10 %
-# margin), so the margins cover that move; the threshold round that
+# corners. The margins were set while the router still rewired most of
+# the top after this repair (second closure run: setup +5.1 ps here,
+# -40.6 ps at sign-off; hold +8.1 and +0.2 ps; data slew 1 pin at SS and
+# 25 at FF over 320 ps after a 10 % margin); the threshold round that
 # follows (eco_vt.tcl) takes what is left of setup.
 repair_design -slew_margin 20 -cap_margin 20
 report_worst_slack -max
@@ -236,6 +236,45 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 legalise_changed $block $masters
 check_placement -verbose
 global_connect
+
+# -------------------------------------------------------------- rerouting
+# Nets whose pins changed or moved lose their wires and are routed again.
+# The router starts from every other net's wires and rips up only those
+# in its violations. Pin access must wait until the incremental global
+# route has ended: it rewrites the access points of every pin, the
+# global router then counts every net as changed and destroys its wire
+# at -end_incremental, and the detailed router starts over on the whole
+# die (repair round of the clean run of 6d9a1be: 38,288 violations in
+# the first iteration, 106 minutes).
+proc destroy_wire { net } {
+  if { [$net getSigType] in {POWER GROUND} } {
+    return 0
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" && $wire ne "" } {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+proc free_changed_nets { block signatures } {
+  set changed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    if { [dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net] } {
+      continue
+    }
+    destroy_wire $net
+    incr changed
+  }
+  return $changed
+}
+puts "eco_repair: [free_changed_nets $block $signatures] nets whose pins changed or moved"
+global_route -end_incremental
 
 # ------------------------------------------------------------ pin access
 # A new or moved cell beside an old one can leave a pin of either without
@@ -354,42 +393,35 @@ for { set round 0 } { 1 } { incr round } {
     error "eco_repair: pins without an access point after three rounds:\
       [lmap iterm [lrange $blocked 0 9] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]"
   }
-  puts "eco_repair: [move_touched_beside $block $masters $places $blocked] cells padded and placed again"
+  global_route -start_incremental
+  set moved [move_touched_beside $block $masters $places $blocked]
+  puts "eco_repair: $moved cells padded and placed again,\
+    [free_changed_nets $block $signatures] nets to route again"
+  global_route -end_incremental
 }
 check_placement -verbose
 global_connect
 
-# -------------------------------------------------------------- rerouting
-# Nets whose pins changed or moved lose their wires and are routed again.
-proc destroy_wire { net } {
-  if { [$net getSigType] in {POWER GROUND} } {
-    return 0
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" && $wire ne "" } {
-    odb::dbWire_destroy $wire
-    return 1
-  }
-  return 0
-}
-
-proc free_changed_nets { block signatures } {
-  set changed 0
+# Nets that the router is to route: those without a wire now, and any
+# that the repair removed. route_diff.py reads the list as the nets that
+# may differ from the round's input.
+proc unrouted_nets { block } {
+  set names {}
   foreach net [$block getNets] {
-    if { [$net getSigType] in {POWER GROUND} } {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+         || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
       continue
     }
-    set name [$net getName]
-    if { [dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net] } {
-      continue
-    }
-    destroy_wire $net
-    incr changed
+    lappend names [$net getName]
   }
-  return $changed
+  return $names
 }
-puts "eco_repair: [free_changed_nets $block $signatures] nets whose pins changed or moved"
-global_route -end_incremental
+set routed_nets [dict create]
+foreach name [dict keys $signatures] {
+  if { [$block findNet $name] eq "NULL" } {
+    dict set routed_nets $name 1
+  }
+}
 
 # The flow's own router settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
@@ -408,6 +440,11 @@ foreach { variable flag } {
 # nets are routed globally again and the router restarts, twice at most.
 set log_file $::env(LOG_DIR)/eco_repair.log
 for { set attempt 0 } { 1 } { incr attempt } {
+  set unrouted [unrouted_nets $block]
+  foreach name $unrouted {
+    dict set routed_nets $name 1
+  }
+  puts "eco_repair: router attempt $attempt on [llength $unrouted] nets"
   if { ![catch { detailed_route {*}$route_args } route_error] } {
     break
   }
@@ -455,6 +492,9 @@ global_connect
 
 set output $::env(ECO_RESULTS)
 file mkdir $output
+set handle [open $output/eco_routed_nets.txt w]
+puts $handle [join [lsort [dict keys $routed_nets]] \n]
+close $handle
 write_db $output/6_1_fill.odb
 write_sdc -no_timestamp $output/6_1_fill.sdc
 puts "eco_repair: $output/6_1_fill.odb"
