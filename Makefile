@@ -33,7 +33,7 @@ run  = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl RUN_LOG_
 
 .PHONY: synth floorplan place global-place report-place cts global-route route finish \
         lane abstract stub-update test-stub-check power-sources \
-        ci-flow ci-checks check-floorplan test-check-floorplan clean-flow
+        ci-flow ci-checks check-floorplan test-check-floorplan test-check-floorplan-top clean-flow
 
 # ---------------------------------------------------------------- stages
 synth:
@@ -331,22 +331,36 @@ check-floorplan:
 ci-checks:
 	$(call run,$(LEVEL),ci_checks) CHECK_STAGE=$(CHECK_STAGE)
 
-# The check must pass on the placed partition and fail on a copy with one
-# pin on the wrong edge.
+# The check must pass on the placed partition and fail on each bad copy:
+# a pin on the wrong edge and the payload RAM past the core. At the top,
+# on the placed database of CHECK_STAGE, it must fail with the eastern key
+# RAM's wall facing east and with the key walls 20 um apart.
 CHECK_CASE = $(CURDIR)/tests/cases/check_floorplan
 CHECK_WORK = $(CURDIR)/build/tests/check_floorplan
+
+# check_case level, case, FAIL line, settings
+define check_case
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CHECK_CASE)/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
+	  CASE_ODB=$(CHECK_WORK)/$(2).odb $(4)
+	if $(call run,$(1),check_floorplan) CHECK_ODB=$(CHECK_WORK)/$(2).odb $(4) \
+	     > $(CHECK_WORK)/$(2).log; then \
+	  echo "test-check-floorplan: the check passed $(2)"; exit 1; \
+	fi
+	grep -F "FAIL $(3)" $(CHECK_WORK)/$(2).log
+endef
 
 test-check-floorplan:
 	mkdir -p $(CHECK_WORK)
 	$(call run,wme_edit,check_floorplan) CHECK_STAGE=3_place > $(CHECK_WORK)/placed.log
-	$(call orfs,wme_edit) run RUN_SCRIPT=$(CHECK_CASE)/wrong_pin_side.tcl \
-	  RUN_LOG_NAME_STEM=wrong_pin_side CASE_ODB=$(CHECK_WORK)/wrong_pin_side.odb
-	if $(call run,wme_edit,check_floorplan) CHECK_STAGE=3_place \
-	     CHECK_ODB=$(CHECK_WORK)/wrong_pin_side.odb > $(CHECK_WORK)/wrong_pin_side.log; then \
-	  echo "test-check-floorplan: the check passed a pin on the wrong edge"; exit 1; \
-	fi
-	grep "FAIL pins/sides" $(CHECK_WORK)/wrong_pin_side.log
+	$(call check_case,wme_edit,wrong_pin_side,pins/sides,CHECK_STAGE=3_place)
+	$(call check_case,wme_edit,macro_outside_core,core/u_payload/u_macro,CHECK_STAGE=3_place)
 	@echo "test-check-floorplan: PASSED"
+
+test-check-floorplan-top:
+	mkdir -p $(CHECK_WORK)
+	$(call check_case,babol_wme,key_wall_direction,facing/u_lane_pool/g_key_ram\[1\],CHECK_STAGE=$(CHECK_STAGE))
+	$(call check_case,babol_wme,key_channel,keepout/u_lane_pool/g_key_ram\[1\],CHECK_STAGE=$(CHECK_STAGE))
+	@echo "test-check-floorplan-top: PASSED"
 
 clean-flow:
 	rm -rf $(call work,$(LEVEL))
@@ -522,5 +536,5 @@ ci-edit-tests:
 
 ci-top:
 	$(MAKE) --no-print-directory global-place LEVEL=babol_wme
-	$(MAKE) --no-print-directory -k -j3 ci-checks check-floorplan signoff-early-top \
+	$(MAKE) --no-print-directory -k -j4 ci-checks check-floorplan signoff-early-top test-check-floorplan-top \
 	  LEVEL=babol_wme CHECK_STAGE=3_3_place_gp

@@ -7,7 +7,10 @@ Babol-WME Design Review Record
 
 The architecture plan was reviewed before design work against the statement
 of work and the locked limits. A second review of the plan added findings R22
-to R25, and a review of the two-lane schedule added R26 to R32. Each finding
+to R25, and a review of the two-lane schedule added R26 to R32. The floorplan of release
+1.1, in which the key macros' pin walls face each other, had a review of
+its own against the statement of work and the specification, which added
+R33 to R45. Each finding
 below states the failing case, its severity, the fix now in the specification
 or the reason for none, and the testbench run or flow run that covers it.
 Runs are named as in ``design.json`` (``test=NAME``), and model tests as in
@@ -263,3 +266,102 @@ The table lists every finding. Severity S is serious, M minor.
      - 719 is the model's sustained rate on 256-beat samples, 705 the
        contract and the workload's rate (Specification 4.5, 9.1, 11.2).
      - ``test=workload``; ``runs/lane_schedule.rst``
+   * - R33
+     - The flow's default still built the old key macro arrangement, so a
+       clean build, CI and ``make signoff`` would not have given the
+       floorplan that section 10.2 describes.
+     - S
+     - The facing walls are the only arrangement in
+       ``flow/babol_wme/macros.tcl``; the switch and the old branch are gone
+       (Specification 10.2).
+     - ``make check-floorplan`` in CI (key wall direction)
+   * - R34
+     - The floorplan check accepted either key arrangement, two walls
+       sharing one 20 um channel and a macro past the core edge.
+     - M
+     - The check holds each key macro's wall direction by x order, adds the
+       channels of two facing walls at the top and checks every macro
+       against the core.
+     - ``make test-check-floorplan``, ``make test-check-floorplan-top``
+       (cases key_wall_direction, key_channel, macro_outside_core)
+   * - R35
+     - Registers of the load, write and next-sample gates still lie west of
+       the western key macro (39 load, 57 write-data and 40 next-sample
+       registers in the first placement), and 12 clock nets have sinks on both sides of a key
+       macro at global route, against the text that none do.
+     - S
+     - The text now says what holds. The clock budgets of section 8.1, not
+       the side of each register, are the target, and they are judged on
+       the routed database (Specification 10.2).
+     - ``make clock-report`` on the routed database, every mode and corner
+       (``runs/key_floorplan.rst``)
+   * - R36
+     - The change was first judged at global route only, where the old
+       arrangement's slew misses had not shown either; the table left out
+       the macro clock pin window.
+     - M
+     - The facing walls are judged on the routed database of the next
+       full run, the window included. That run has not been made yet.
+     - ``make clock-report`` on the routed database (open)
+   * - R37
+     - A 3 um row halo cuts rows at both vertical edges of every macro, so
+       the key channel loses 187 um2 of rows, the clamps move away from the
+       partition pins and registers spill out of the channel.
+     - M
+     - The row halo stays at 1 um, and no keep-out is drawn in front of
+       the walls: with the walls facing, no tree pin was over 60 ps at
+       global route without one.
+     - Global route trials in ``runs/key_floorplan.rst``
+   * - R38
+     - The specification text did not match the built halo, did not derive
+       the 40 um channel, gave 380 ps of insertion delay in section 8.1
+       against 449 ps measured, and described the lanes as a row.
+     - M
+     - Section 10.2 was rewritten. Section 8.1's figures follow the routed
+       run of release 1.1.
+     - None beyond this review; section 8.1 is open until that run
+   * - R39
+     - The 40 um channel takes the M4 escapes of 1,042 pins from two walls,
+       with guide demand up to 74 % on M4 in the pin bands.
+     - M
+     - None needed: global route had no overflow.
+     - Routed DRC of the next full run (open)
+   * - R40
+     - Timing from the key macros to the lanes could suffer from the move.
+     - M
+     - None needed: the western macro's read path to lane 1 went from -1.5
+       to +30.2 ps in the same estimate.
+     - Sign-off setup at SS on the routed database
+   * - R41
+     - The write-data registers now stand against both walls, and hold at
+       the western macro's ``wd_in`` pins read -8.35 ps at FF before repair.
+     - M
+     - None needed beyond the flow's hold repair, whose buffers land in the
+       channel.
+     - Sign-off hold at FF on the routed database
+   * - R42
+     - The mirrored eastern macro might lose its grid connections.
+     - M
+     - None needed: it has the same M4 to M5 vias and straps as the other,
+       and the grid check found every shape connected.
+     - Sign-off static IR drop on VDD and VSS
+   * - R43
+     - BIST collars and scan chains might suffer from the move.
+     - M
+     - None needed: the collars stand beside their macros, and every scan
+       flop is on a chain.
+     - Sign-off in the BIST mode, ``make scan-sim``
+   * - R44
+     - Some AHB pins on the north edge stand over the key channel and over
+       the eastern key macro.
+     - M
+     - None needed: pins stood over the eastern macro in the old
+       arrangement too and were reached from above it.
+     - Routed DRC
+   * - R45
+     - The key macros stood 0.018 um past the core's north edge, since the
+       macro placement rounds up onto the track grid.
+     - M
+     - The key macros start on the track grid below the edge, and the
+       floorplan script stops if one still passes it.
+     - ``make check-floorplan`` (core containment)

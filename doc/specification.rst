@@ -675,8 +675,9 @@ Region                      Contents
 ==========================  ===========================================================================
 West edge, middle           stream input pins and registers, ingress; map macros against the west edge,
                             pins facing east
-North-west                  key macros, their 521-pin walls facing open logic
-Centre                      lanes in a row west to east
+North-west                  key macros, their 521-pin walls facing each other across a 40 um channel
+                            that holds the lane pool registers which both macros load
+Centre                      lane 0 in the centre-west, lane 1 north of the head register files
 Centre-east                 head register files and slot registers, pins facing the aligners
 East, over VDD_WM sites     ``wme_edit``, pins facing the datapath and the AHB unit, clamps at its
                             output pins
@@ -684,6 +685,16 @@ North, centre               AHB unit and BIST engine, AHB and power-control pins
 East edge                   output stage and ``m_axis_*`` pins
 South edge                  scan and BIST pins
 ==========================  ===========================================================================
+
+The lane pool loads the key and counter block read from both key macros
+into registers behind one clock gate, and keeps the write data, stream
+counters and next-sample counters of each macro behind gates of their own.
+The two walls face each other, so these registers gather in the channel
+between the macros and below them, and the tree's nets need not pass round
+a macro. A few registers of these gates still lie west of the western
+macro, in the channel in front of the map macros. The channel is 40 um
+wide, the 20 um of open logic that a single wall is given in front of its
+pins (``flow/scripts/check_floorplan.tcl``), once for each wall.
 
 10.3 Supply
 -----------

@@ -39,7 +39,7 @@ export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_partition.tcl
 
 export TOP_UTILIZATION  = 54
 export TOP_ASPECT       = 1.6
-export KEY_WALL_CHANNEL = 20
+export KEY_WALL_CHANNEL = 40
 export MACRO_CHANNEL    = 12
 export HEAD_CHANNEL     = 24
 export MACRO_GAP        = 4
@@ -101,31 +101,11 @@ export CLOCK_MACRO_TAP   = 1
 export CLOCK_RECENTRE        ?= 15
 export CLOCK_RECENTRE_LEVELS ?= 1
 
-# With CLOCK_GATE_SPLIT = 1 the registers of a lane pool clock gate that
-# centre on a macro are parted by side of the macro before the tree, each
-# part on a copy of the gate (clock_tree_pre.tcl), so that no tree root
-# stands beside a macro away from half its registers
-# (runs/clock_skew_cause.rst, trial 7). It is off in the signed-off recipe.
-CLOCK_GATE_SPLIT ?= 0
-ifeq ($(CLOCK_GATE_SPLIT),1)
-export CLOCK_GATE_SPLIT_MATCH ?= u_lane_pool/*
-endif
-
 # The feeds of the macro clock pins took 76 to 111 ps from their tree net
 # to the pin at this level (tree stage, slow corner, placement wires), and
 # the tap buffer adds one stage, so they start 150 ps early and are
 # delayed up to their target.
 export CLOCK_MACRO_HEADROOM = 150
-
-# The tree is built and balanced with M5's wire values, but the global
-# router gave its horizontal runs to M4, under the macros' obstructions
-# (M1 to M4): the lane pool's load clock nets that cross the key RAMs
-# were routed round them over up to 150 um at 159 ps of slew (fifth
-# tree). With CLOCK_ROUTE_LAYERS the global route stage routes the
-# clock nets on those layers (global_route_pre.tcl); placement keeps
-# the floorplan's MIN_CLK_ROUTING_LAYER. M5-M7 left the tree slew where
-# it was (trial 12, runs/clock_skew_cause.rst), so it is off.
-export CLOCK_ROUTE_LAYERS ?=
 
 # Port budgets follow the register nearest the mean clock arrival; it is
 # picked again with the global router's wires before that stage's repair.

@@ -65,14 +65,22 @@ place_macro_at [lindex $maps 1] $core_left [expr { $middle + $window }] MY
 set map_right [macro_right [lindex $maps 1]]
 
 # ------------------------------------------------------------------ keys
-# North-west, flush with the north edge, both 521-pin walls facing east
-# toward the lanes. The western RAM's wall faces the other's back across
-# 20 um.
+# North-west, flush with the north edge, the two 521-pin walls facing each
+# other across KEY_WALL_CHANNEL um, so that the lane pool registers that
+# both RAMs load gather between them. place_macro puts the pins on their
+# tracks and rounds up, so the RAMs start on the track grid below the
+# edge: at the edge itself they stood 0.018 um past the core.
 set west_key [lindex $keys 0]
 set east_key [lindex $keys 1]
-set key_y [expr { $core_top - [macro_height $west_key] }]
+set track 0.048
+set key_y [expr { floor(($core_top - [macro_height $west_key]) / $track) * $track }]
 place_macro_at $west_key [expr { $map_right + $::env(MACRO_CHANNEL) }] $key_y MY
-place_macro_at $east_key [expr { [macro_right $west_key] + $::env(KEY_WALL_CHANNEL) }] $key_y MY
+place_macro_at $east_key [expr { [macro_right $west_key] + $::env(KEY_WALL_CHANNEL) }] $key_y R0
+foreach key $keys {
+  if { [[$key getBBox] yMax] > [$core yMax] } {
+    error "[$key getName] ends past the core's north edge"
+  }
+}
 
 # ----------------------------------------------------------------- heads
 # Centre-east, side by side below the key RAMs, pins facing east toward
@@ -86,3 +94,4 @@ set head_x [expr { $partition_x - $::env(HEAD_CHANNEL) - $head_width }]
 place_macro_at [lindex $heads 1] $head_x $head_y MY
 set head_x [expr { $head_x - $::env(MACRO_CHANNEL) - $head_width }]
 place_macro_at [lindex $heads 0] $head_x $head_y MY
+

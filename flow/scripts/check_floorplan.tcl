@@ -29,20 +29,22 @@ proc um { dbu } {
 # ---------------------------------------------------------------- targets
 # The specification's floorplan, by level. Utilization counts cells, taps
 # and macros (a partition at its outline) over the core, as measured on
-# the floorplan database after the scan flops are in.
+# the floorplan database after the scan flops are in. Two walls that face
+# each other need the sum of their channels at the top, and share one
+# channel in the partition (second record RAM and payload RAM).
 set targets [dict create \
   babol_wme [dict create \
     utilization {54.0 1.0} aspect {1.6 0.02} \
     pins {{left s_axis_*} {right m_axis_*} {top {clk rst_n h* wm_iso_en wm_pwr_good}}
           {bottom {scan_* mbist_*}}} \
-    facing {fakeram_256x64 east} \
-    channels {fakeram7_64x256 20 fakeram_256x64 10 fakeregfile_64x64 10} \
+    facing {fakeram_256x64 east} facing_west_to_east {fakeram7_64x256 {east west}} \
+    channels {fakeram7_64x256 20 fakeram_256x64 10 fakeregfile_64x64 10} facing_channels sum \
     chains {clk 16 hclk 2} partition wme_edit \
     middle {s_axis_*} over_partition {wm_iso_en wm_pwr_good}] \
   wme_edit [dict create \
     utilization {54.0 max} \
     pins {{left {clk rst_n beat_* plaintext* edit_mask* scan_*}} {top {table_* bist_*}}} \
-    channels {fakeram7_256x34 10 fakeram7_256x32 10} \
+    channels {fakeram7_256x34 10 fakeram7_256x32 10} facing_channels shared \
     chains {clk 2}]]
 if { ![dict exists $targets $level] } {
   error "no floorplan targets for $level"
@@ -104,6 +106,8 @@ foreach inst [$block getInsts] {
 # Every fakeram has its pins on the left edge of its own outline: R0 and MX
 # put the wall on the west, MY and R180 on the east. A wall must face open
 # logic for its channel width: no macro and no die edge closer than that.
+# Where the macro in front has its own wall facing back, the channel holds
+# both walls' widths or one shared width, as the level's target says.
 proc pin_wall { inst } {
   set orient [$inst getOrient]
   if { $orient in {R0 MX} } {
@@ -113,6 +117,27 @@ proc pin_wall { inst } {
     return east
   }
   return rotated
+}
+
+# Wall sides of one master's instances, listed west to east
+set ordered_walls [dict create]
+if { [dict exists $target facing_west_to_east] } {
+  lassign [dict get $target facing_west_to_east] ordered_master ordered_sides
+  set placed {}
+  foreach inst $macros {
+    if { [[$inst getMaster] getName] eq $ordered_master } {
+      lappend placed [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  if { [llength $placed] != [llength $ordered_sides] } {
+    result 0 facing/$ordered_master "[llength $placed] instances, expected [llength $ordered_sides]"
+  } else {
+    set number 0
+    foreach pair [lsort -integer -index 0 $placed] side $ordered_sides {
+      incr number
+      dict set ordered_walls [lindex $pair 1] [list $side $number]
+    }
+  }
 }
 
 set channels [dict get $target channels]
@@ -135,14 +160,21 @@ foreach inst $macros {
       result [expr { $wall eq $facing_side }] facing/$name "pins face $wall, must face $facing_side"
     }
   }
+  if { [dict exists $ordered_walls $inst] } {
+    lassign [dict get $ordered_walls $inst] facing_side number
+    result [expr { $wall eq $facing_side }] facing/$name \
+      "pins face $wall, must face $facing_side as number $number of [dict size $ordered_walls] west to east"
+  }
 
   set box [$inst getBBox]
   set need [dict get $channels $master]
+  set back [expr { $wall eq "west" ? "east" : "west" }]
   if { $wall eq "west" } {
     set free [um [expr { [$box xMin] - [$die xMin] }]]
   } else {
     set free [um [expr { [$die xMax] - [$box xMax] }]]
   }
+  set required $need
   set blocker "die edge"
   foreach other $macros {
     if { $other eq $inst } {
@@ -159,13 +191,20 @@ foreach inst $macros {
     } else {
       continue
     }
-    if { $gap < $free } {
+    set other_master [[$other getMaster] getName]
+    set other_need 0
+    if { [dict get $target facing_channels] eq "sum" && [dict exists $channels $other_master]
+         && [pin_wall $other] eq $back } {
+      set other_need [dict get $channels $other_master]
+    }
+    if { $gap - $need - $other_need < $free - $required } {
       set free $gap
-      set blocker [$other getName]
+      set required [expr { $need + $other_need }]
+      set blocker [expr { $other_need > 0 ? "[$other getName], pins facing back" : [$other getName] }]
     }
   }
-  result [expr { $free >= $need - 1e-3 }] keepout/$name \
-    [format "%.2f um of open logic in front of the pins (to %s), at least %s" $free $blocker $need]
+  result [expr { $free >= $required - 1e-3 }] keepout/$name \
+    [format "%.2f um of open logic in front of the pins (to %s), at least %s" $free $blocker $required]
 }
 
 # Macros overlap nothing, lie on the die and on the manufacturing grid
@@ -186,6 +225,28 @@ foreach inst $macros {
   }
   result [expr { $inside && $on_grid && $overlap eq "" && [$inst isFixed] }] macro/[$inst getName] \
     "inside the die [expr { $inside ? "yes" : "no" }], on grid [expr { $on_grid ? "yes" : "no" }], overlap '$overlap', status [$inst getPlacementStatus]"
+}
+
+# Macros inside the core, so that rows and taps stop at their edges. The
+# overhang past each core edge is given in um.
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set edges [list \
+    west  [$box xMin] [$core xMin] -1 \
+    east  [$box xMax] [$core xMax] 1 \
+    south [$box yMin] [$core yMin] -1 \
+    north [$box yMax] [$core yMax] 1]
+  set outside {}
+  foreach {side edge limit sign} $edges {
+    set overhang [expr { $sign * ($edge - $limit) }]
+    if { $overhang > 0 } {
+      lappend outside [format "%.3f um past the %s edge (%.3f against %.3f)" \
+        [um $overhang] $side [um $edge] [um $limit]]
+    }
+  }
+  result [expr { [llength $outside] == 0 }] core/[$inst getName] \
+    [expr { [llength $outside] == 0 ? "inside the core" : [join $outside ", "] }]
 }
 
 # ----------------------------------------------------- partition on bumps

@@ -14,13 +14,6 @@
 # Timing repair may use the hold delay cells where HOLD_DELAY_CELLS is set
 source $::env(FLOW_SCRIPTS)/hold_cells.tcl
 
-# Clock nets on the layers of CLOCK_ROUTE_LAYERS, where it is set; the
-# floorplan stored MIN_CLK_ROUTING_LAYER to MAX_ROUTING_LAYER.
-if { [info exists ::env(CLOCK_ROUTE_LAYERS)] && $::env(CLOCK_ROUTE_LAYERS) ne "" } {
-  set_routing_layers -clock $::env(CLOCK_ROUTE_LAYERS)
-  puts "global_route_pre: clock nets routed on $::env(CLOCK_ROUTE_LAYERS)"
-}
-
 rename ::repair_design_helper ::orfs_repair_design_helper
 proc ::repair_design_helper { } {
   set ::clock_tree_built 1
