@@ -55,12 +55,14 @@ module babol_wme #(
   // Resets
   // ======================================================================
   logic core_rst_n;
+  logic core_ready;
 
   wme_reset_sync u_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
     .scan_mode   (scan_mode),
-    .rst_n_out   (core_rst_n)
+    .rst_n_out   (core_rst_n),
+    .ready_out   (core_ready)
   );
 
   // Partition reset: held 16 cycles after power-good is seen
@@ -191,6 +193,7 @@ module babol_wme #(
     .hresp               (hresp),
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .clk_ready           (core_ready),
     .scan_en             (scan_en),
     .host_request        (host_request),
     .host_write          (host_write),
@@ -225,7 +228,6 @@ module babol_wme #(
   // ======================================================================
   logic        read_start;
   logic [5:0]  read_context;
-  logic [5:0]  latest_context;
   logic        start_any;
   logic        start_candidate;
   logic        start_idle;
@@ -304,7 +306,6 @@ module babol_wme #(
     .host_rdata            (ingress_rdata),
     .read_start            (read_start),
     .read_context          (read_context),
-    .latest_context        (latest_context),
     .start_any             (start_any),
     .start_candidate       (start_candidate),
     .start_idle            (start_idle),
@@ -405,10 +406,8 @@ module babol_wme #(
     .key_entry             (key_entry),
     .host_done             (pool_done),
     .host_rdata            (pool_rdata),
-    .stage1_valid          (stage1_valid),
     .read_start            (read_start),
     .read_context          (read_context),
-    .latest_context        (latest_context),
     .start_any             (start_any),
     .start_candidate       (start_candidate),
     .start_idle            (start_idle),

@@ -27,6 +27,7 @@ module wme_ahb (
 
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clk_ready,
   input  logic         scan_en,
 
   output logic         host_request,
@@ -159,6 +160,7 @@ module wme_ahb (
   // The status copies run through hresetn, so that they are valid in the
   // first cycle after the delayed reset ends.
   logic clk_ready_hclk;
+  logic wm_ready_synced;
   logic wm_ready_hclk;
   logic bist_busy_hclk;
   logic wm_ready_q;
@@ -166,10 +168,12 @@ module wme_ahb (
   logic mbist_busy;
   logic bist_start_q;
 
+  // clk_ready falls as soon as rst_n does, so CLK_READY is low during
+  // rst_n even with clk stopped.
   wme_sync u_clk_ready_sync (
     .clk   (hclk),
     .rst_n (1'b1),
-    .d     (rst_n),
+    .d     (clk_ready),
     .q     (clk_ready_hclk)
   );
 
@@ -177,8 +181,12 @@ module wme_ahb (
     .clk   (hclk),
     .rst_n (1'b1),
     .d     (wm_ready_q),
-    .q     (wm_ready_hclk)
+    .q     (wm_ready_synced)
   );
+
+  // The partition reset contains the clk reset, and wm_ready_q keeps its
+  // power-up value while clk is stopped, so WM_READY also needs CLK_READY.
+  assign wm_ready_hclk = wm_ready_synced && clk_ready_hclk;
 
   wme_sync u_bist_busy_sync (
     .clk   (hclk),
@@ -520,7 +528,9 @@ module wme_ahb (
   assign refuse_in_clk = (request_access.table_write && (mbist_busy || bist_start_q))
                       || (request_access.edit_write && !wm_ready);
 
-  assign start    = rst_n && settled && request_clk && !acknowledge_q && !waiting_q;
+  // A start waits for clk_ready, which rst_n clears at once. rst_n itself
+  // may hold a plain flop's power-up value in the first clk edges.
+  assign start    = clk_ready && settled && request_clk && !acknowledge_q && !waiting_q;
   assign issue    = start && request_target && !refuse_in_clk;
   assign answer   = start && !issue;
   assign finished = answer || (waiting_q && host_done);

@@ -33,7 +33,6 @@ module wme_ingress (
   // sample start, cycle 0
   output logic        read_start,
   output logic [5:0]  read_context,
-  output logic [5:0]  latest_context,
 
   // sample start, cycle 1
   output logic        start_any,
@@ -162,7 +161,6 @@ module wme_ingress (
 
   assign read_start = port_candidate;
   assign read_context = s_axis_tuser;
-  assign latest_context = previous_context_q;
   assign in_sync = in_sync_q;
 
   always_ff @(posedge clk) begin
@@ -1333,26 +1331,26 @@ module wme_ingress (
   // 128-way search out of one cycle. The lane pool holds one refresh at a
   // time, so the two-cycle lag only delays the next pick.
   logic [127:0]    refresh_vector;
-  logic            beat_seen_q;
+  logic            latest_held;
   logic [7:0]      group_any_q;
   logic [7:0][3:0] group_index_q;
 
-  // The latest sample's context waits while beats arrive, if that sample
-  // is processed.
+  // The latest sample's context is left out of the pick until two cycles
+  // in a row have had no input beat, if that sample is processed. Below
+  // full rate a single idle cycle comes every few beats, and a refresh
+  // started in one would hold a stream lane for 11 cycles. After a sample
+  // that is not processed its context is not held, since the next sample
+  // can only start cold. The lane pool starts every refresh that it reads,
+  // so the hold is applied here alone and no key RAM read is spent on a
+  // refresh that would wait.
+  assign latest_held = (stage1_valid || stage2_valid) && previous_processed_q;
+
   always_comb begin
     for (int number = 0; number < 64; number++) begin
       logic held;
-      held = beat_seen_q && previous_processed_q && previous_context_q == number[5:0];
+      held = latest_held && previous_context_q == number[5:0];
       refresh_vector[2 * number]     = refresh_pending_q[0][number] && !held;
       refresh_vector[2 * number + 1] = refresh_pending_q[1][number] && !held;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_seen_q <= 1'b0;
-    end else begin
-      beat_seen_q <= s_axis_tvalid;
     end
   end
 

@@ -22,10 +22,8 @@ module wme_lane_pool #(
   output logic [31:0]          host_rdata,
 
   // sample start
-  input  logic                 stage1_valid,
   input  logic                 read_start,
   input  logic [5:0]           read_context,
-  input  logic [5:0]           latest_context,
   input  logic                 start_any,
   input  logic                 start_candidate,
   input  logic                 start_idle,
@@ -654,8 +652,10 @@ module wme_lane_pool #(
   // lane is free next cycle, and starts on that lane the cycle after.
   // No refresh starts in cycles 1 to 3 of a sample start: the read is held
   // off in cycles 1 and 2, and a read in cycle 0 loses the RAM port to the
-  // sample's own read.
+  // sample's own read. The next refresh is read in the last busy cycle of
+  // the running one, so that it starts in the cycle that lane finishes.
   logic start_candidate_q;
+  logic refresh_ending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -665,8 +665,17 @@ module wme_lane_pool #(
     end
   end
 
-  assign refresh_read = refresh_request && !refresh_busy_q && !refresh_read_q && !higher_work
-                      && |lane_free_next && !planner_off && !start_candidate && !start_candidate_q;
+  always_comb begin
+    refresh_ending = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (refresh_lane_q[lane] && busy_left_q[lane] == 4'd1) begin
+        refresh_ending = 1'b1;
+      end
+    end
+  end
+
+  assign refresh_read = refresh_request && (!refresh_busy_q || refresh_ending) && !refresh_read_q
+                      && !higher_work && |lane_free_next && !planner_off && !start_candidate && !start_candidate_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -686,37 +695,9 @@ module wme_lane_pool #(
   assign unplanned_ready = lane_ready & ~plan_valid_q;
   assign refresh_lane = unplanned_ready & ~(unplanned_ready - 1'b1);
 
-  // A refresh of the latest sample's context starts only after two cycles
-  // in a row without an input beat, if that sample is processed. Below full
-  // rate single idle cycles come every few beats, and a refresh in one of
-  // them would take a lane from the stream for 11 cycles. After a sample
-  // that is not processed the refresh goes at once, since the context's
-  // next sample can only start cold and needs the new heads.
-  logic beat_before_q;
-  logic beat_recent;
-  logic latest_processed_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_before_q <= 1'b0;
-    end else begin
-      beat_before_q <= stage1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latest_processed_q <= 1'b0;
-    end else if (start_any) begin
-      latest_processed_q <= decide_warm || cold_start;
-    end else if (stage6_start && !stage6_processed) begin
-      latest_processed_q <= 1'b0;
-    end
-  end
-
-  assign beat_recent = stage1_valid || beat_before_q;
-  assign refresh_started = refresh_read_q && |unplanned_ready && !cold_fill_q
-                         && !(beat_recent && latest_processed_q && refresh_read_context_q == latest_context);
+  // The refresh request already leaves out the latest sample's context
+  // while beats arrive, so the start needs no hold of its own.
+  assign refresh_started = refresh_read_q && |unplanned_ready && !cold_fill_q;
   assign refresh_aborted = refresh_busy_q && |(refresh_lane_q & lane_abort);
 
   always_comb begin
@@ -840,10 +821,11 @@ module wme_lane_pool #(
       logic [1:0] slot;
       key = plan_key_q[lane];
       slot = allocate_slot[2 * (32'(key) * LANES + lane) +: 2];
-      // A warm start also aborts a refresh in flight, which would
-      // otherwise hold the lane that block 1 of both keys needs.
+      // A warm start also aborts a refresh that is still busy, which would
+      // otherwise hold the lane that block 1 of both keys needs. A refresh
+      // in its done cycle is not aborted, as with a cold start.
       lane_abort[lane] = (cold_start && !lane_ready[lane])
-                       || (decide_warm && refresh_busy_q && refresh_lane_q[lane]);
+                       || (decide_warm && refresh_busy_q && refresh_lane_q[lane] && !lane_ready[lane]);
       lane_start[lane] = job_start[lane] || (refresh_started && refresh_lane[lane])
                        || (cold_start && cold_lane[lane]) || (cold_fill_q && cold_lane[lane]);
       // The incremented RAM counter enters at the last mux level, since it

@@ -6,7 +6,8 @@ module wme_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic ready_out
 );
 
   // Asynchronous stages
@@ -36,5 +37,11 @@ module wme_reset_sync (
 
   // Scan bypass
   assign rst_n_out = scan_mode ? async_rst_n : fourth_stage;
+
+  // Ready
+  // The plain stages keep their power-up value until clk has run, so a
+  // reader that must see rst_n with clk stopped also takes the second
+  // stage. ready_out falls with rst_n and rises with rst_n_out.
+  assign ready_out = scan_mode ? async_rst_n : (second_stage && fourth_stage);
 
 endmodule

@@ -114,7 +114,7 @@ reason = "BIST start pin, two flops on clk before its edge detector"
 scheme = "synchroniser"
 from   = ["wm_iso_en"]
 to     = ["u_iso_enable_sync.first_stage"]
-reason = "isolation enable read back in STATUS, two flops"
+reason = "isolation enable, two flops on clk. The copy only decides, through edit_macros_allowed, whether BIST counts the edit macros' results or reports them as not tested"
 
 [[crossing]]
 scheme = "static"
@@ -133,9 +133,10 @@ to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
 reason = "rst_n is asserted asynchronously and released through the synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_reset_sync.fourth_stage"]
-reason = "the synchronized clk reset clears the hclk side's synchronizer chains only"
+scheme = "synchroniser"
+from   = ["u_reset_sync.second_stage", "u_reset_sync.fourth_stage"]
+to     = ["u_ahb.u_clk_ready_sync.first_stage"]
+reason = "the clk reset's second stage ANDed with its fourth enters hclk only as CLK_READY, through two flops. The AND falls with the second stage and rises with the fourth, so only one of its inputs changes at a time"
 
 [[crossing]]
 scheme = "qualified"

@@ -50,6 +50,8 @@ module babol_wme_tb;
   localparam logic [7:0] HOST_POLL_QUIESCED = 8'h14;
   localparam logic [7:0] HOST_WAIT_QUIET    = 8'h16;
   localparam logic [7:0] HOST_PIN_RACE      = 8'h17;
+  localparam logic [7:0] HOST_CLOCK_STOP    = 8'h18;
+  localparam logic [7:0] HOST_POLL_WITHIN   = 8'h19;
 
   // access classes
   localparam int EXPECT_OKAY          = 0;
@@ -83,11 +85,19 @@ module babol_wme_tb;
   logic clk  = 1'b0;
   logic hclk = 1'b0;
 
+  // clk stops low while this is clear
+  bit   clk_running = 1'b1;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 1.0;
     end
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      if (clk_running || clk) begin
+        clk = ~clk;
+      end
+    end
   end
 
   initial begin
@@ -723,8 +733,7 @@ module babol_wme_tb;
     return real'($urandom_range(50, 950)) / 1000.0;
   endfunction
 
-  task automatic assert_main_reset(int cycles);
-    #(random_fraction() * clk_period);
+  function automatic void main_reset_begin();
     rst_n = 1'b0;
     main_reset_low = 1'b1;
     edges_since_assert = 0;
@@ -732,8 +741,9 @@ module babol_wme_tb;
     for (int i = 0; i < pending.size(); i++) begin
       pending[i].may_lose = 1'b1;
     end
-    repeat (cycles) @(posedge clk);
-    #(random_fraction() * clk_period);
+  endfunction
+
+  function automatic void main_reset_end();
     rst_n = 1'b1;
     main_reset_low = 1'b0;
     main_release_time = $realtime;
@@ -747,6 +757,14 @@ module babol_wme_tb;
     end
     dropped_low = 0;
     dropped_high = 0;
+  endfunction
+
+  task automatic assert_main_reset(int cycles);
+    #(random_fraction() * clk_period);
+    main_reset_begin();
+    repeat (cycles) @(posedge clk);
+    #(random_fraction() * clk_period);
+    main_reset_end();
   endtask
 
   // hresetn is released just after a rising edge of hclk, as by a fabric
@@ -793,6 +811,9 @@ module babol_wme_tb;
     forever begin
       u_master.transfer(address, data, write, size, trans, result, read_data, waits);
       last_waits = waits;
+      if (!write && result == 0 && address[15:8] == ADDRESS_CONTEXT_STATUS[15:8]) begin
+        check_heads(address, read_data);
+      end
       case (expect_class)
         EXPECT_OKAY: begin
           if (result != 0) begin
@@ -837,6 +858,19 @@ module babol_wme_tb;
     end
   endtask
 
+  // A refresh that ends sets head_valid only if no new refresh is owed,
+  // so no key RAM shows both flags.
+  function automatic void check_heads(logic [15:0] address, logic [31:0] status);
+    if (status[12] && status[17]) begin
+      fail($sformatf("context %0d CONTEXT_STATUS %08h shows HEAD_VALID_CONTENT and REFRESH_PENDING_CONTENT both set",
+                     address[7:2], status));
+    end
+    if (status[13] && status[18]) begin
+      fail($sformatf("context %0d CONTEXT_STATUS %08h shows HEAD_VALID_LOCAL and REFRESH_PENDING_LOCAL both set",
+                     address[7:2], status));
+    end
+  endfunction
+
   task automatic write_word(input logic [15:0] address, input logic [31:0] data, input int expect_class);
     logic [31:0] read_data;
     int          result;
@@ -858,6 +892,44 @@ module babol_wme_tb;
     @(u_master.address_accepted);
     repeat (delay) @(posedge clk);
     reset_pulse(kinds, cycles);
+    forks_running--;
+  endtask
+
+  // With clk stopped, rst_n reaches no clk flip-flop, so the design must
+  // take the reset from the pin alone. Times count hclk cycles from the
+  // start of the sequence, in the order rst_n, hresetn, clk restart;
+  // NO_STEP leaves a reset out. rst_n ends after its clk cycles.
+  localparam int NO_STEP = 16'hFFFF;
+
+  task automatic stopped_clock_resets(int main_at, int ahb_at, int ahb_cycles, int restart_at, int main_cycles);
+    int now;
+    now = 0;
+    if (main_at != NO_STEP) begin
+      repeat (main_at) @(posedge hclk);
+      now = main_at;
+      #(hclk_period / 4.0);
+      main_reset_begin();
+    end
+    if (ahb_at != NO_STEP) begin
+      repeat (ahb_at - now) @(posedge hclk);
+      assert_ahb_reset(ahb_cycles);
+      now = ahb_at + ahb_cycles;
+    end
+    repeat (restart_at - now) @(posedge hclk);
+    clk_running = 1'b1;
+    if (main_at != NO_STEP) begin
+      repeat (main_cycles) @(posedge clk);
+      #(random_fraction() * clk_period);
+      main_reset_end();
+    end
+  endtask
+
+  task automatic forked_clock_stop(bit on_access, int main_at, int ahb_at, int ahb_cycles, int restart_at,
+                                   int main_cycles);
+    if (on_access) begin
+      @(u_master.address_accepted);
+    end
+    stopped_clock_resets(main_at, ahb_at, ahb_cycles, restart_at, main_cycles);
     forks_running--;
   endtask
 
@@ -1056,6 +1128,31 @@ module babol_wme_tb;
         end
         HOST_PIN_RACE: begin
           pin_race(aux, address, data, extra);
+        end
+        HOST_CLOCK_STOP: begin
+          clk_running = 1'b0;
+          wait (clk === 1'b0);
+          #(clk_period);
+          forks_running++;
+          fork
+            forked_clock_stop(aux[0], int'(extra[15:0]), int'(extra[31:16]), int'(extra[47:32]), int'(data),
+                              int'(extra[55:48]));
+          join_none
+        end
+        HOST_POLL_WITHIN: begin
+          // the value must be read within a number of clk cycles
+          start_edge = edge_count;
+          forever begin
+            read_word(address, EXPECT_OKAY, read_data);
+            if ((read_data & extra[63:32]) == (data & extra[63:32])) begin
+              break;
+            end
+            if (edge_count - start_edge > longint'(extra[31:0])) begin
+              fail($sformatf("read of 0x%04h still %08h after %0d cycles, expected %08h under mask %08h",
+                             address, read_data, edge_count - start_edge, data, extra[63:32]));
+              break;
+            end
+          end
         end
         HOST_WAIT_PIN: begin
           start_edge = edge_count;

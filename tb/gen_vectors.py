@@ -30,11 +30,12 @@ STREAM_BEAT, STREAM_IDLE, STREAM_MARK, STREAM_WAIT, STREAM_END = 1, 2, 3, 4, 5
 WRITE, READ, POLL, WAIT_MARK, SET_FLAG, WAIT_CLK, RESET, PIN = 1, 2, 3, 4, 5, 6, 7, 8
 CHECK_CONTEXT, CHECK_COUNTS, WAIT_DRAIN, END, RAW, WAIT_PIN = 9, 10, 11, 12, 13, 14
 CLEAR_TRACK, SYNC_NEXT, NOTE, FORK_RESET, POLL_READY, POLL_QUIESCED = 15, 16, 17, 18, 19, 20
-WAIT_QUIET, PIN_RACE = 22, 23
+WAIT_QUIET, PIN_RACE, CLOCK_STOP, POLL_WITHIN = 22, 23, 24, 25
 
 OKAY, REFUSED, ERROR, OKAY_OR_REFUSED, RETRY, ANY = 0, 1, 2, 3, 4, 5
 
 RESET_MAIN, RESET_AHB, RESET_POWER = 1, 2, 4
+NO_STEP = 0xFFFF
 PIN_ISO, PIN_POWER, PIN_MBIST_MODE, PIN_MBIST_START, PIN_SCAN_MODE = 0, 1, 2, 3, 4
 
 # ------------------------------------------------------------------------
@@ -73,9 +74,11 @@ STATUS_BIST_DONE = 32
 STATUS_BIST_FAIL = 64
 
 HEAD_VALID = 0x3000
+HEAD_VALID_CONTENT = 0x1000
 MAP_READY = (0x4000, 0x8000)
 IV16_BIT = 0x10000
 REFRESH_PENDING = 0x60000
+REFRESH_PENDING_CONTENT = 0x20000
 
 # ------------------------------------------------------------------------
 # Published known-answer vectors
@@ -246,6 +249,20 @@ class Program:
         hclk period). An OKAY earlier than bound_ps after the pin fails."""
         extra = (bound_ps << 32) | (expect << 24) | (edges << 16) | offset_ps
         self.op(PIN_RACE, number | (value << 4), address, data, extra)
+
+    def clock_stop(self, restart, main_at=NO_STEP, ahb_at=NO_STEP, ahb_cycles=4, main_cycles=4, on_access=False):
+        """Stops clk. From now, or from the next address phase, rst_n falls,
+        hresetn is low for ahb_cycles and clk starts again at the given hclk
+        cycles, in that order; rst_n rises main_cycles clk cycles after the
+        restart."""
+        steps = [step for step in (main_at, ahb_at) if step != NO_STEP]
+        if steps != sorted(steps) or (ahb_at != NO_STEP and ahb_at + ahb_cycles > restart):
+            raise ValueError(f"{self.name}: clock stop steps out of order")
+        extra = main_at | (ahb_at << 16) | (ahb_cycles << 32) | (main_cycles << 48)
+        self.op(CLOCK_STOP, 1 if on_access else 0, 0, restart, extra)
+
+    def poll_within(self, address, value, mask, cycles):
+        self.op(POLL_WITHIN, 0, address, value, (mask << 32) | cycles)
 
     def wait_pin(self, number, value, timeout):
         self.op(WAIT_PIN, number, 0, value, timeout)
@@ -783,6 +800,10 @@ class Program:
                 cycles += 3000
             elif code == PIN_RACE:
                 cycles += 200
+            elif code == CLOCK_STOP:
+                cycles += 3 * (word & 0xffffffff)
+            elif code == POLL_WITHIN:
+                cycles += extra & 0xffffffff
         for word in self.stream:
             code = word >> 60
             cycles += 1 if code == STREAM_BEAT else (word & 0xffffffff) if code == STREAM_IDLE else 0
@@ -1195,6 +1216,15 @@ def build_chain(contract):
 
     # A cold start right after an unprocessed sample of another context
     cold_after_unprocessed(program, (60, 61))
+    program.note(11)
+
+    # Contexts in turn, each needing the lanes that the other leaves free
+    # for its head refreshes
+    contexts_in_turn(program, (6, 52))
+    program.note(12)
+
+    # A warm start in the cycle in which a refresh ends
+    warm_start_refresh(program, (20, 0, 39))
 
     program.end()
     return program
@@ -1344,6 +1374,11 @@ def build_commit_other(contract, offsets=range(18, 52)):
     program.settled_status(other)
     program.note(1)
     every_context_cold(program)
+    program.note(2)
+
+    # A refresh of a higher context beside a stream that owes its own
+    refresh_beside_stream(program, (8, 36))
+
     program.end()
     return program
 
@@ -1602,6 +1637,10 @@ def build_rst_stream(contract):
 # Test: hresetn, resets during transfers between clocks, resets together
 # ------------------------------------------------------------------------
 
+# Context of the commit left in the handshake when clk stops
+STOPPED_COMMIT_CONTEXT = 5
+
+
 def build_rst_ahb(contract, seed):
     program = Program(f"rst_ahb", contract, 7, 600000)
     program.preamble(edits=True)
@@ -1715,6 +1754,52 @@ def build_rst_ahb(contract, seed):
     program.write_map(context, program.engine.contexts[context].parity, [(lead, 96 - lead)])
     program.sync_next()
     program.release(program.hold())
+    program.sample(context, random_beats(program, 48), gap=24, must_process=True)
+    program.drain()
+    program.settled_status(context)
+    program.check_counts(dropped=True, mismatch=0)
+    program.note(4)
+
+    # rst_n with clk stopped, then hresetn: the clk domain is in reset from
+    # the pin alone, so STATUS answers at once without CLK_READY and a clk
+    # register is refused
+    flag = program.hold()
+    program.clock_stop(restart=300, main_at=0, main_cycles=6)
+    program.ahb_reset(6)
+    program.read(ID, ID_VALUE, ALL)
+    program.write(CTRL, 0, no_wait=True)
+    program.write(KEY_STAGE, 0x1234_5678, no_wait=True)
+    program.read(STATUS, 0, ALL & ~STATUS_WM_READY, no_wait=True)
+    program.read(DROPPED_COUNT, expect=REFUSED)
+    program.check_counts(refused=True)
+    program.wait_quiet()
+    program.reset_state()
+    program.poll_ready(check_time=False)
+    program.check_counts(refused=True)
+    program.note(5)
+
+    # A commit held in the handshake when clk stops, then rst_n and hresetn
+    # together with clk stopped, and clk back 20 hclk cycles after hresetn:
+    # both domains were in reset, so the commit is given up and the
+    # context stays disarmed
+    program.stage(program.random_key(), program.random_key())
+    program.clock_stop(restart=32, main_at=4, ahb_at=6, ahb_cycles=6, main_cycles=6, on_access=True)
+    program.write(KEY_COMMIT, STOPPED_COMMIT_CONTEXT | (CONTENT << 8) | (1 << 9), ANY)
+    program.wait_quiet()
+    program.reset_state()
+    program.poll_ready(check_time=False)
+    program.wait_clk(60)
+    program.check_context(STOPPED_COMMIT_CONTEXT, 0, 0x7F000)
+    program.check_counts(refused=True)
+
+    # traffic again
+    program.poll(STATUS, STATUS_WM_READY, STATUS_WM_READY)
+    program.tables(context, 48)
+    program.arm(context, iv16=False)
+    program.set_edit(True)
+    program.write_map(context, program.engine.contexts[context].parity, [(lead, 96 - lead)])
+    program.sync_next()
+    program.release(flag)
     program.sample(context, random_beats(program, 48), gap=24, must_process=True)
     program.drain()
     program.settled_status(context)
@@ -2315,17 +2400,25 @@ def build_edits(contract):
 # Tests: two-lane schedule cases from the design review
 # ------------------------------------------------------------------------
 
-def lane_outcome(program, plan, armed, commits=()):
-    """The lane model's samples for the stream as generated. A plan entry
-    is a sample number and its map; a commit is a cycle, context and key
-    RAM, on the cycles of the samples' own segment."""
+def lane_pool(program, plan, armed, commits=(), trace=False):
+    """The lane model run on the stream as generated. A plan entry is a
+    sample number and its map; a commit is a cycle, context and key RAM,
+    on the cycles of the samples' own segment."""
     pool = schedule.LanePool(program.contract.lanes, armed=armed)
+    if trace:
+        pool.trace = []
     for sample, entries in plan:
         record = program.samples[sample]
         pool.add_sample(schedule.make_sample(record["context"], record["cycles"], entries))
     for cycle, context, ram in commits:
         pool.add_commit(cycle, context, ram)
-    return pool.run(extra_cycles=200)
+    pool.run(extra_cycles=200)
+    return pool
+
+
+def lane_outcome(program, plan, armed, commits=()):
+    """The lane model's samples for the stream as generated."""
+    return lane_pool(program, plan, armed, commits).samples
 
 
 STUCK_LENGTH = 213
@@ -2518,33 +2611,34 @@ ALTERNATE_RATE = 640
 ALTERNATE_LENGTHS = (117, 400, 400, 117, 256, 213, 160, 331, 290, 256, 117, 400)
 
 
-def context_alternate(program, contexts):
-    """Two contexts alternating, exactly 16 idle cycles at each change and
+def context_alternate(program, contexts, lengths=ALTERNATE_LENGTHS, rate=ALTERNATE_RATE,
+                      gap=schedule.CONTEXT_GAP, iv16=(False, False)):
+    """Two contexts alternating, exactly gap idle cycles at each change and
     6 clear bytes ahead of each sample's protected data. Every sample is a
     cold start, processed whole (specification, section 4.5). Both contexts
-    must be unused so far."""
-    rate = program.rate
+    must be unused so far, or left with both heads valid."""
+    program_rate = program.rate
     lead = CONTRACT_LEAD[program.contract.lanes]
-    maps = [(lead, 2 * length - lead) for length in ALTERNATE_LENGTHS]
+    maps = [(lead, 2 * length - lead) for length in lengths]
     for number, context in enumerate(contexts):
-        program.arm(context)
+        program.arm(context, iv16=iv16[number])
         program.write_map(context, program.engine.contexts[context].parity, [maps[number]])
     program.release(program.hold())
-    program.rate = ALTERNATE_RATE
+    program.rate = rate
     plan = []
-    for number, length in enumerate(ALTERNATE_LENGTHS):
+    for number, length in enumerate(lengths):
         context = contexts[number % 2]
 
         # the refresh of the context's last write-back is done in the gap
         for engine in program.engines():
             engine.heads.add(context)
-        gap = 24 if number == 0 else schedule.CONTEXT_GAP
-        sample, mark = program.sample(context, random_beats(program, length), gap=gap, must_process=True)
+        sample, mark = program.sample(context, random_beats(program, length), gap=24 if number == 0 else gap,
+                                      must_process=True)
         plan.append((sample, [maps[number] + (True,)]))
-        if number + 2 < len(ALTERNATE_LENGTHS):
+        if number + 2 < len(lengths):
             program.wait_mark(mark)
             program.write_map(context, program.engine.contexts[context].parity, [maps[number + 2]])
-    program.rate = rate
+    program.rate = program_rate
     program.drain()
 
     modelled = lane_outcome(program, plan, armed=contexts)
@@ -2552,7 +2646,7 @@ def context_alternate(program, contexts):
         if sample.kind != schedule.COLD or sample.missed:
             raise ValueError(f"{program.name}: sample {sample.sequence} is {sample.kind} with beats "
                              f"{schedule.ranges(sorted(sample.missed))} missed in the lane model at "
-                             f"{ALTERNATE_RATE} beats a kcycle")
+                             f"{rate} beats a kcycle")
     for context in contexts:
         program.settled_status(context)
         state = program.engine.contexts[context]
@@ -2563,6 +2657,208 @@ def build_context_alternate(contract):
     program = Program("context_alternate", contract, 10, 200000)
     program.preamble(edits=False)
     context_alternate(program, (0, 1))
+    program.end()
+    return program
+
+
+# Contexts in turn at the contract rate need 39 idle cycles at each change
+# (specification, section 4.5). Short samples there leave each context's
+# head refreshes the gaps alone, one after the other, and the lengths of
+# the 640 row that fail first come from the same cause.
+TURN_RATE = 705
+TURN_GAP = 39
+TURN_LENGTHS = (12,) * 8
+TURN_SHORT_RATE = 640
+TURN_SHORT_LENGTHS = (124,) * 8
+
+
+def contexts_in_turn(program, contexts):
+    """The lower context first; content IVs of each size in each context."""
+    for iv16 in ((False, True), (True, False)):
+        context_alternate(program, contexts, TURN_LENGTHS, TURN_RATE, TURN_GAP, iv16)
+    context_alternate(program, contexts, TURN_SHORT_LENGTHS, TURN_SHORT_RATE)
+
+
+# Samples of one context at 500 beats a kcycle, one beat every other cycle,
+# with a commit for a higher context during the second
+BESIDE_RATE = 500
+BESIDE_LENGTH = 256
+BESIDE_SAMPLES = 5
+BESIDE_OFFSET = 60
+BESIDE_LENGTHS = (200,) * 6
+
+# Cycles from the landing of the commit to the end of the refresh in the
+# lane model, allowed on top for the status reads
+BESIDE_MARGIN = 100
+
+
+def refresh_beside_stream(program, contexts):
+    """The first context streams back to back below the contract rate, so
+    that a lane is free about half the time, and keeps a refresh of its own
+    owed throughout. A content commit for the second context must take a
+    free lane and show its head valid within the lane model's time, while
+    the stream runs, and every beat of the stream is processed
+    (specification, section 4.3, item 4). Then both contexts take turns at
+    that rate with 16 idle cycles, the lower first, and each is processed
+    whole."""
+    stream, other = contexts
+    lead = CONTRACT_LEAD[program.contract.lanes]
+    length = BESIDE_LENGTH
+    maps = [[(lead, 2 * length - lead)]] + [[(0, 2 * length)]] * (BESIDE_SAMPLES - 1)
+    program.arm(stream)
+    program.arm(other)
+    iv16 = program.engine.contexts[other].iv16
+    content = (program.random_key(), program.random_key())
+    if not iv16:
+        content = (content[0], content[1][:8] + bytes(8))
+    parity = program.engine.contexts[stream].parity
+    program.write_map(stream, parity, maps[0])
+    program.write_map(stream, 1 - parity, maps[1])
+    program.stage(*content)
+    program.release(program.hold())
+
+    # the stream, with the commit and the status poll during sample 1
+    rate = program.rate
+    program.rate = BESIDE_RATE
+    samples = []
+    for index in range(BESIDE_SAMPLES):
+        if index >= 2:
+            program.wait_mark(samples[index - 1][1])
+            program.write_map(stream, (parity + index) % 2, maps[index])
+        sample, mark = program.sample(stream, random_beats(program, length), gap=24 if index == 0 else 0,
+                                      must_process=True)
+        samples.append((sample, mark))
+        if index == 1:
+            program.wait_mark(mark, BESIDE_OFFSET)
+            program.commit(other, CONTENT, *content, iv16=iv16, stage=False)
+            poll_op = len(program.host)
+            program.poll_within(CONTEXT_STATUS + 4 * other, HEAD_VALID_CONTENT,
+                                HEAD_VALID_CONTENT | REFRESH_PENDING_CONTENT, 0)
+    program.rate = rate
+    program.drain()
+
+    # The commit lands on AHB timing, a few to some tens of cycles after
+    # the offset, and the stream must still run well past the bound.
+    plan = [(sample, [entry + (True,) for entry in maps[index]]) for index, (sample, _) in enumerate(samples)]
+    second = program.samples[samples[1][0]]["first"]
+    waits = []
+    for landing in range(second + BESIDE_OFFSET, second + BESIDE_OFFSET + 48, 3):
+        pool = lane_pool(program, plan, contexts, [(landing, other, CONTENT)])
+        if any(sample.kind == schedule.UNPROCESSED or sample.missed for sample in pool.samples):
+            raise ValueError(f"{program.name}: a commit at {landing} leaves the stream short in the lane model")
+        waits.append(pool.head_valid_from[other, CONTENT] - 1 - landing)
+    bound = max(waits) + BESIDE_MARGIN
+    if program.samples[samples[-1][0]]["cycles"][-1] < second + BESIDE_OFFSET + 48 + bound + 300:
+        raise ValueError(f"{program.name}: the stream ends too soon after the commit")
+    word, extra = program.host[poll_op]
+    program.host[poll_op] = (word, (extra & ~0xffffffff) | bound)
+
+    # the new head serves a cold sample
+    program.poll_heads(other)
+    program.write_map(other, program.engine.contexts[other].parity, [(lead + 4, 64 - lead - 4)])
+    program.release(program.hold())
+    program.sample(other, random_beats(program, 32), gap=24, must_process=True)
+    program.drain()
+    for context in contexts:
+        program.settled_status(context)
+        program.check_context(context, program.engine.contexts[context].unprocessed_count << 4, 0xFF0)
+
+    context_alternate(program, contexts, BESIDE_LENGTHS, BESIDE_RATE)
+
+
+# A warm start swept across the end of a head refresh of another context.
+# The refreshes owed by the first two cold samples run once the third
+# sample's blocks leave a lane free, lowest context first, and the
+# successor's idle gap moves its start over the first context's local
+# refresh.
+WARM_SWEEP = range(20, 44)
+WARM_CHANGE_GAP = 20
+WARM_LONG = 40
+WARM_LONG_RATE = 500
+WARM_SUCCESSOR = 160
+
+
+def warm_start_refresh(program, contexts):
+    """Short cold samples of the first and second contexts, a cold sample
+    of the third and a warm successor at full rate, whose start is decided
+    in turn in each cycle around the end of the first context's local
+    refresh. A refresh that ends in that cycle is done; whatever the
+    timing, no key RAM shows head_valid and refresh_pending both set
+    (specification, sections 3.1 and 4.3; Interface Specification, section
+    5). The successor holds every lane, so a refresh issued again stays
+    owed while the first context's status is read."""
+    first, second, third = contexts
+    lead = CONTRACT_LEAD[program.contract.lanes]
+    short = (lead, 24 - lead)
+    long_map = (lead, 2 * WARM_LONG - lead)
+    whole = (0, 2 * WARM_SUCCESSOR)
+    rate = program.rate
+    for context in contexts:
+        program.arm(context, poll=False)
+    coincident = []
+    for idle in WARM_SWEEP:
+        for context in contexts:
+            program.poll_heads(context)
+        program.write_map(first, program.engine.contexts[first].parity, [short])
+        program.write_map(second, program.engine.contexts[second].parity, [short])
+        parity = program.engine.contexts[third].parity
+        program.write_map(third, parity, [long_map])
+        program.write_map(third, 1 - parity, [whole])
+        program.release(program.hold())
+        plan = []
+        sample, _ = program.sample(first, random_beats(program, 12), gap=24, must_process=True)
+        plan.append((sample, [short + (True,)]))
+        sample, _ = program.sample(second, random_beats(program, 12), gap=WARM_CHANGE_GAP, must_process=True)
+        plan.append((sample, [short + (True,)]))
+        program.rate = WARM_LONG_RATE
+        sample, _ = program.sample(third, random_beats(program, WARM_LONG), gap=schedule.CONTEXT_GAP,
+                                   must_process=True)
+        plan.append((sample, [long_map + (True,)]))
+        program.rate = schedule.FULL_RATE
+        sample, mark = program.sample(third, random_beats(program, WARM_SUCCESSOR), gap=idle, lenient=True)
+        plan.append((sample, [whole + (True,)]))
+        program.rate = rate
+        program.wait_mark(mark, 30)
+        program.read(CONTEXT_STATUS + 4 * first)
+        program.wait_clk(40)
+        program.read(CONTEXT_STATUS + 4 * first)
+        program.drain()
+        program.wait_clk(100)
+        program.check_context(first, HEAD_VALID, HEAD_VALID | REFRESH_PENDING)
+
+        pool = lane_pool(program, plan, contexts, trace=True)
+        if [sample.kind for sample in pool.samples] != [schedule.COLD] * 3 + [schedule.WARM]:
+            raise ValueError(f"{program.name}: the lane model starts the sweep's samples as "
+                             f"{[sample.kind for sample in pool.samples]}")
+        ends = [int(line.split()[0]) + schedule.LANE_CYCLES for line in pool.trace
+                if f"starts R c{first} L" in line]
+        if program.samples[sample]["first"] + 1 in ends:
+            coincident.append(idle)
+    if not coincident:
+        raise ValueError(f"{program.name}: no warm start of the sweep meets the end of the refresh")
+    program.settled_status(first)
+
+
+def build_contexts_in_turn(contract):
+    program = Program("contexts_in_turn", contract, 11, 200000)
+    program.preamble(edits=False)
+    contexts_in_turn(program, (6, 52))
+    program.end()
+    return program
+
+
+def build_refresh_beside_stream(contract):
+    program = Program("refresh_beside_stream", contract, 12, 200000)
+    program.preamble(edits=False)
+    refresh_beside_stream(program, (8, 36))
+    program.end()
+    return program
+
+
+def build_warm_start_refresh(contract):
+    program = Program("warm_start_refresh", contract, 13, 200000)
+    program.preamble(edits=False)
+    warm_start_refresh(program, (20, 0, 39))
     program.end()
     return program
 
@@ -2635,11 +2931,14 @@ BUILDERS = {
     "edits": build_edits,
 }
 
-# Parts of chain and cenc, built alone only when named
+# Parts of chain, cenc and commit_other, built alone only when named
 PARTS = {
     "stuck_context": build_stuck_context,
     "refresh_cycle1": build_refresh_cycle1,
     "context_alternate": build_context_alternate,
+    "contexts_in_turn": build_contexts_in_turn,
+    "refresh_beside_stream": build_refresh_beside_stream,
+    "warm_start_refresh": build_warm_start_refresh,
 }
 
 
