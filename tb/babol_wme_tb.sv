@@ -1047,6 +1047,8 @@ module babol_wme_tb;
     int          result;
     int          tries;
     longint      start_edge;
+    longint      read_start;
+    longint      read_end;
 
     index = host_base;
     forever begin
@@ -1140,18 +1142,35 @@ module babol_wme_tb;
           join_none
         end
         HOST_POLL_WITHIN: begin
-          // the value must be read within a number of clk cycles
-          start_edge = edge_count;
+          // The value must be read within a number of clk cycles. With aux
+          // bit 0 the poll is of both heads after a stream run, timed from
+          // the run's last beat to the end of the read that shows them.
+          start_edge = aux[0] ? last_drive_edge : edge_count;
+          read_start = edge_count - start_edge;
+          read_end = -1;
           forever begin
             read_word(address, EXPECT_OKAY, read_data);
             if ((read_data & extra[63:32]) == (data & extra[63:32])) begin
+              if (aux[0]) begin
+                $display("NOTE refresh after run: both heads valid %0d clk cycles after the last beat",
+                         edge_count - start_edge);
+                $display("note test=%s cycle=%0d the read that showed them began %0d cycles after the last beat, the one before ended %0d cycles after it",
+                         test_name, edge_count, read_start, read_end);
+                if (edge_count - start_edge > longint'(extra[31:0])) begin
+                  fail($sformatf("both heads of 0x%04h read valid %0d cycles after the last beat, later than %0d",
+                                 address, edge_count - start_edge, extra[31:0]));
+                end
+              end
               break;
             end
             if (edge_count - start_edge > longint'(extra[31:0])) begin
-              fail($sformatf("read of 0x%04h still %08h after %0d cycles, expected %08h under mask %08h",
-                             address, read_data, edge_count - start_edge, data, extra[63:32]));
+              fail($sformatf("read of 0x%04h still %08h %0d cycles after the %s, expected %08h under mask %08h within %0d",
+                             address, read_data, edge_count - start_edge, aux[0] ? "last beat" : "poll began",
+                             data, extra[63:32], extra[31:0]));
               break;
             end
+            read_end = edge_count - start_edge;
+            read_start = read_end;
           end
         end
         HOST_WAIT_PIN: begin

@@ -261,8 +261,8 @@ class Program:
         extra = main_at | (ahb_at << 16) | (ahb_cycles << 32) | (main_cycles << 48)
         self.op(CLOCK_STOP, 1 if on_access else 0, 0, restart, extra)
 
-    def poll_within(self, address, value, mask, cycles):
-        self.op(POLL_WITHIN, 0, address, value, (mask << 32) | cycles)
+    def poll_within(self, address, value, mask, cycles, after_last_beat=False):
+        self.op(POLL_WITHIN, 1 if after_last_beat else 0, address, value, (mask << 32) | cycles)
 
     def wait_pin(self, number, value, timeout):
         self.op(WAIT_PIN, number, 0, value, timeout)
@@ -1378,6 +1378,9 @@ def build_commit_other(contract, offsets=range(18, 52)):
 
     # A refresh of a higher context beside a stream that owes its own
     refresh_beside_stream(program, (8, 36))
+
+    # The refresh of another context once a run at the contract rate ends
+    refresh_after_run(program, (0, 1))
 
     program.end()
     return program
@@ -2766,6 +2769,107 @@ def refresh_beside_stream(program, contexts):
     context_alternate(program, contexts, BESIDE_LENGTHS, BESIDE_RATE)
 
 
+# Back-to-back samples of one context at the contract rate, with commits
+# of both key RAMs of a higher context during the second sample
+AFTER_RUN_LENGTH = 256
+AFTER_RUN_SAMPLES = 6
+AFTER_RUN_OFFSET = 40
+
+# The lane model's longest time from the last beat of such a run until
+# both heads of the other context are valid, over runs of 96 to 400 beats
+# at 705 beats a kcycle with commits every 11 cycles from cycle 300
+AFTER_RUN_BOUND = 46
+
+# The poll ends with the first read that samples the status after both
+# heads are valid. The read before it may have sampled just ahead of that,
+# so the poll can end up to the rest of that read plus one whole read
+# later. A clk register read takes the master's wait for a falling hclk
+# edge, the address phase and at most the 9 wait states that the Interface
+# Specification (section 4.1) gives as typical, 11 hclk cycles or 27.5 clk
+# cycles, so two reads take 55.
+AFTER_RUN_READ_MARGIN = 55
+
+
+def refresh_after_run(program, contexts):
+    """Both key RAMs of the second context committed while the first
+    streams back to back at the contract rate. Each warm start of the run
+    aborts a refresh in flight, so the new heads are written only as the
+    run ends, and both must read valid within the lane model's bound after
+    its last beat (specification, sections 3.1, 4.3 and 4.5). The run is
+    processed whole, and a cold sample then uses the new heads."""
+    stream, other = contexts
+    lead = CONTRACT_LEAD[program.contract.lanes]
+    length = AFTER_RUN_LENGTH
+    maps = [[(lead, 2 * length - lead)]] + [[(0, 2 * length)]] * (AFTER_RUN_SAMPLES - 1)
+    program.arm(stream)
+    program.arm(other)
+    iv16 = program.engine.contexts[other].iv16
+    content = (program.random_key(), program.random_key())
+    if not iv16:
+        content = (content[0], content[1][:8] + bytes(8))
+    local = (program.random_key(), program.random_key())
+    parity = program.engine.contexts[stream].parity
+    program.write_map(stream, parity, maps[0])
+    program.write_map(stream, 1 - parity, maps[1])
+    program.stage(*content)
+    program.release(program.hold())
+
+    # the run, with both commits during sample 1
+    samples = []
+    for index in range(AFTER_RUN_SAMPLES):
+        if index >= 2:
+            program.wait_mark(samples[index - 1][1])
+            program.write_map(stream, (parity + index) % 2, maps[index])
+        sample, mark = program.sample(stream, random_beats(program, length), gap=24 if index == 0 else 0,
+                                      must_process=True)
+        samples.append((sample, mark))
+        if index == 1:
+            program.wait_mark(mark, AFTER_RUN_OFFSET)
+            program.commit(other, CONTENT, *content, iv16=iv16, stage=False)
+            program.commit(other, LOCAL, *local)
+    end_mark = program.mark()
+
+    # both heads of the other context, timed from the last beat
+    program.wait_mark(end_mark)
+    program.poll_within(CONTEXT_STATUS + 4 * other, HEAD_VALID, HEAD_VALID,
+                        AFTER_RUN_BOUND + AFTER_RUN_READ_MARGIN, after_last_beat=True)
+    program.drain()
+
+    # The commits land on AHB timing, some tens of cycles apart, so the
+    # bound must hold for any landing near the offset.
+    plan = [(sample, [entry + (True,) for entry in maps[index]]) for index, (sample, _) in enumerate(samples)]
+    second = program.samples[samples[1][0]]["first"]
+    last = program.samples[samples[-1][0]]["cycles"][-1]
+    figures = []
+    for landing in range(second + AFTER_RUN_OFFSET, second + AFTER_RUN_OFFSET + 30, 3):
+        for local_after in (30, 45, 60, 75):
+            commits = [(landing, other, CONTENT), (landing + local_after, other, LOCAL)]
+            pool = lane_pool(program, plan, contexts, commits)
+            if any(sample.kind == schedule.UNPROCESSED or sample.missed for sample in pool.samples):
+                raise ValueError(f"{program.name}: commits at {landing} and {landing + local_after} "
+                                 f"leave the run short in the lane model")
+            valid = [pool.head_valid_from[other, ram] for ram in (CONTENT, LOCAL)]
+            if None in valid:
+                raise ValueError(f"{program.name}: commits at {landing} and {landing + local_after} "
+                                 f"leave a head of context {other} invalid in the lane model")
+            figures.append(max(valid) - last)
+    if max(figures) > AFTER_RUN_BOUND:
+        raise ValueError(f"{program.name}: the lane model gives both heads valid {max(figures)} cycles "
+                         f"after the last beat, beyond the bound of {AFTER_RUN_BOUND}")
+    print(f"{program.name}: lane model, both heads of context {other} valid {min(figures)} to "
+          f"{max(figures)} cycles after the last beat of the run")
+
+    # the new heads serve a cold sample
+    program.poll_heads(other)
+    program.write_map(other, program.engine.contexts[other].parity, [(lead + 4, 64 - lead - 4)])
+    program.release(program.hold())
+    program.sample(other, random_beats(program, 32), gap=24, must_process=True)
+    program.drain()
+    for context in contexts:
+        program.settled_status(context)
+        program.check_context(context, program.engine.contexts[context].unprocessed_count << 4, 0xFF0)
+
+
 # A warm start swept across the end of a head refresh of another context.
 # The refreshes owed by the first two cold samples run once the third
 # sample's blocks leave a lane free, lowest context first, and the
@@ -2855,6 +2959,14 @@ def build_refresh_beside_stream(contract):
     return program
 
 
+def build_refresh_after_run(contract):
+    program = Program("refresh_after_run", contract, 14, 200000)
+    program.preamble(edits=False)
+    refresh_after_run(program, (0, 1))
+    program.end()
+    return program
+
+
 def build_warm_start_refresh(contract):
     program = Program("warm_start_refresh", contract, 13, 200000)
     program.preamble(edits=False)
@@ -2939,6 +3051,7 @@ PARTS = {
     "contexts_in_turn": build_contexts_in_turn,
     "refresh_beside_stream": build_refresh_beside_stream,
     "warm_start_refresh": build_warm_start_refresh,
+    "refresh_after_run": build_refresh_after_run,
 }
 
 
