@@ -259,8 +259,11 @@ partition    19:18              clk    partition  2
 ===========  =================  =====  =========  ======
 
 The partition chains reach the scan ports through the isolation clamps,
-so ``wm_iso_en`` must be low and VDD_WM on during scan test. The flops of
-``wme_reset_sync`` are not scanned. A synchronizer's first stage is placed
+so ``wm_iso_en`` must be low and VDD_WM on during scan test. Only the two
+asynchronous stages of ``wme_reset_sync`` stay off the chains. Its two
+plain stages are stitched like any other flop and leave scan mode with
+shifted values, so ``rst_n`` must be asserted for its minimum length
+(section 6) after scan test before functional use. A synchronizer's first stage is placed
 in its chain just before its second stage, so no chain ends on it.
 ``make scan-sim`` flushed every chain on the final databases, 8,231 flops in
 20 chains at the top and 486 flops in 2 chains in the partition (README,

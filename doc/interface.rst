@@ -67,8 +67,9 @@ The source must keep to these rules:
 * a sample is offered at no more than the rate of the source contract in the
   Specification, section 4.5.
 
-A beat that breaks them is never output as plaintext or under a wrong key: it
-leaves as received and is counted, as the Specification states.
+A beat that breaks them is processed as usual or leaves as received and is
+counted, and is never output as plaintext or under a wrong key, as the
+Specification states.
 
 3. Resets
 =========
@@ -90,7 +91,8 @@ Reset              Minimum length      Clears
 
 A reset of one domain alone leaves the other domain running:
 
-* During ``rst_n``, input beats are ignored and ``m_axis_tvalid`` is low. AHB
+* During ``rst_n``, input beats are ignored, and ``m_axis_tvalid`` is low
+  from the third ``clk`` edge after ``rst_n`` falls. AHB
   accesses to ``clk`` registers and tables (``BIST_RESULT`` and every
   address from ``0x0014`` onwards except the key staging registers) complete
   with an ERROR response and are counted, since ``STATUS.CLK_READY`` is low.
@@ -99,6 +101,20 @@ A reset of one domain alone leaves the other domain running:
   a handshake between the clocks.
 * A request that reaches ``clk`` while ``rst_n`` is asserted is carried out
   after ``rst_n`` ends, exactly once.
+* A request that ``rst_n`` meets while it is being carried out may take
+  effect before the reset and is then carried out again after it. Such a
+  request writes the same value again, so the outcome is that of one
+  request carried out after ``rst_n``.
+* When the two resets meet, that is ``hresetn`` while ``CLK_READY`` is low, a
+  request that has not been carried out is given up and has no effect.
+
+``CLK_READY`` falls within three ``hclk`` cycles after ``rst_n`` falls, and is
+low while ``rst_n`` is low whether or not ``clk`` runs. Either clock may stop
+between transfers. While ``hclk`` is stopped the stream runs on. While ``clk``
+is stopped, ``hclk`` registers are answered as usual, and an access to a
+``clk`` location made while ``rst_n`` is high waits with wait states until
+``clk`` runs again. An access to a ``clk`` location made during ``rst_n`` is
+refused at once.
 
 3.2 First transfers after a reset
 ---------------------------------
@@ -125,12 +141,16 @@ A reset of one domain alone leaves the other domain running:
 Every access must be a 32-bit word access (``hsize`` 010) to a word-aligned
 address. Other sizes and unmapped addresses complete with an ERROR response.
 IDLE and BUSY transfers complete at once with OKAY. Reads of write-only
-locations return zero with OKAY. An ERROR response takes two cycles, as
+locations return zero with OKAY. Writes to read-only locations complete
+with OKAY and no wait state and have no effect, unless they are refused as
+below. An ERROR response takes two cycles, as
 AHB-Lite requires: ``hreadyout`` low with ``hresp`` high, then both high.
 
 Accesses to ``hclk`` registers complete with no wait state. Accesses to
 ``clk`` registers and tables pass the handshake between the clocks and take
-wait states until they are done, typically 3 to 9 ``hclk`` cycles, and up
+wait states until they are done. A write is done once it is in its register
+or RAM, and applies to every sample that starts after its response. Such an
+access typically takes 3 to 9 ``hclk`` cycles, and up
 to 15 ``clk`` cycles more for the first access after ``rst_n``. Only one
 such access is in flight at a time, and accesses are carried out in the order
 of the bus.
@@ -180,8 +200,9 @@ Bits    Name                Function
 31:3    --                  reserved, write 0
 ======  ==================  ==============================================================================
 
-A write of ``CTRL`` with bit 1 or 2 set is a ``clk`` access with wait states;
-otherwise it completes at once.
+A write of ``CTRL`` with bit 1 or 2 set is a ``clk`` access with wait states,
+and is refused as such while ``CLK_READY`` is low, ``EDIT_ENABLE`` included.
+Any other write of ``CTRL`` completes at once.
 
 4.4 STATUS
 ----------
@@ -191,7 +212,8 @@ Bits    Name                    Function
 ======  ======================  =========================================================================
 0       ``IN_SYNC``             the input is in step with the samples
 1       ``EDITS_QUIESCED``      edits are disabled and no edited sample is left in the pipeline
-2       ``WM_READY``            the partition is powered and out of reset (always-on, synchronized)
+2       ``WM_READY``            the partition is powered and out of reset (always-on, synchronized);
+                                low while ``CLK_READY`` is low
 3       ``CLK_READY``           the ``clk`` domain is out of reset (synchronized)
 4       ``BIST_BUSY``           BIST is running
 5       ``BIST_DONE``           BIST has finished since the last start
@@ -200,7 +222,10 @@ Bits    Name                    Function
 ======  ======================  =========================================================================
 
 A read of ``STATUS`` is a ``clk`` access while ``CLK_READY`` is high, and
-returns bits 2 and 3 alone, with no wait state, while it is low.
+returns bits 2 and 3 alone, with no wait state, while it is low. A read that
+passes to ``clk``, or meets ``rst_n`` there, returns bits 0, 1, 5 and 6 as
+``clk`` answered it and bits 2 to 4 as ``hclk`` holds them when it
+completes.
 
 4.5 BIST_RESULT
 ---------------
@@ -246,8 +271,8 @@ section 3.4.
 ----------
 
 Table entries are written through the addresses below. For two-word entries
-the write of word 0 is held in a staging register and the write of word 1
-writes the whole entry.
+the write of word 0 is held in one staging register, which MAP and RECORD
+share, and the write of word 1 writes the whole entry.
 
 ========  ==============================  ===============================================================
 Table     Address                         Words

@@ -190,16 +190,18 @@ Other   Not processed: every beat passes as received and is counted.
 
 A cold start frees every keystream slot (section 4.4), so it waits until no
 beat of a processed sample can still need one. Beats that pass unprocessed
-use no slot and are counted as idle here. A context whose sample was not
+use no slot and are counted as idle here. Beats of a processed sample
+count, even where they pass as received. A context whose sample was not
 processed, for example because a head refresh was still owed when it
 started, therefore starts cold again with its next sample once both heads
 are valid, even back to back, and warm from the sample after that.
 
 A sample that starts fewer than 8 cycles after the previous sample start is
 never processed, because its map and key reads would collide with those of
-the previous sample. A sample whose map totals fewer than 16 bytes is not
-processed either. Its map total is known only after cycle 1, so its beats
-still count as processed for the 16 cycles before a cold start. Which longer sample lengths are served at full rate is
+the previous sample. A sample whose map totals fewer than 16 bytes, clear and
+protected together, is not processed either. Its map total is known only
+after cycle 1, so its beats still count as processed for the 16 cycles
+before a cold start. Which longer sample lengths are served at full rate is
 given by the source contract (section 4.5).
 
 Every sample start, processed or not, increments sample_count of its context
@@ -318,7 +320,13 @@ The lane pool serves requests in this order of priority:
    refresh in flight, as a cold start does, so that blocks 1 of both keys
    find free lanes. An aborted refresh is issued again later. A refresh of
    any other context waits for a lane that the stream leaves free, which
-   has no bound by design (section 4.5 gives the waits measured).
+   has no bound by design (section 4.5 gives the waits measured). The
+   refresh is picked three cycles before it starts, and the hold on the
+   latest sample's context is judged at the pick. So that context's refresh
+   starts at the earliest in the sixth cycle after the last beat, and a
+   refresh of a higher context picked before then goes first. The lane
+   model judges the hold at the start itself, so its refresh times can
+   differ from the design's by a few cycles at a pause.
 
 4.4 Keystream buffers
 ---------------------
@@ -367,13 +375,21 @@ contract the source keeps these rules:
   context then miss beats.
 
 A head refresh of another context, after a commit, waits for a lane that the
-stream leaves free (section 4.3). In the model's back-to-back runs the
-longest wait was 620 cycles at 705 and 156 cycles at 640 beats per 1,000
-cycles. A sample of that context that starts before its heads are valid
-passes as received, and the context's next sample starts cold (section 3.2).
+stream leaves free (section 4.3). In the model's back-to-back runs of one
+context the longest wait until the refresh started was 620 cycles at 705
+and 156 cycles at 640 beats per 1,000 cycles. At 705 each warm start of the
+run can abort that refresh, so it may complete only once the stream
+pauses. After a commit to both key RAMs of the other context during such a
+run, both its heads were valid at most 46 cycles after the run's last beat
+in the model (samples of 96 to 400 beats). For 256-beat samples the model
+gives 38 cycles, and the bench's commit_other run reads both heads valid
+within 37 cycles of the last beat. A sample of that
+context that starts before its heads are valid passes as received, and the
+context's next sample starts cold (section 3.2).
 
 The table below gives the patterns that are served in full at LANES = 2,
-with the rules above for whatever it does not state. Outside them a beat may
+with the rules above for whatever it does not state. A row also holds at any
+lower rate, evenly spread. Outside them a beat may
 pass as received (section 2.4). The testbench's workload run offers 256-beat
 samples at 705 beats per 1,000 cycles and measures 705, with every beat
 processed and a latency of 12 cycles (``signoff run signoff/babol_wme.toml
@@ -387,9 +403,9 @@ Same context, back to back           213 and more                         705   
 Same context, back to back           96 to 212, a multiple of 8           705           yes
 Same context, back to back           other lengths below 213              705           no
 Same context, back to back           52 and more                          640           yes
-Context change, 16 idle cycles       any, with at least 6 clear bytes     705           yes
-                                     ahead, the new context's heads
-                                     valid
+Context change with 16 idle cycles,  any, with at least 6 clear bytes     705           yes
+or a cold sample after an            ahead, the new context's heads
+unprocessed one of its context       valid
 Contexts in turn, 16 idle cycles     8 to 400                             705           no, most
                                                                                         lengths
 Contexts in turn, 16 idle cycles     117 to 400, 6 clear bytes ahead      640           yes
@@ -438,9 +454,10 @@ edit can also fall on clear bytes. Edits apply only to processed beats.
 
 ``CTRL.EDIT_ENABLE`` is sampled at each sample start. A sample that starts
 with it clear gets a zero mask throughout. ``STATUS.EDITS_QUIESCED`` is an
-always-on bit that is set once edits are disabled, the last sample that
-started with edits enabled has ended (its TLAST has entered), and 24 cycles
-have passed since its last beat entered, twice the latency.
+always-on bit that is set once edits are disabled, the last processed
+sample that started with edits enabled has ended (its TLAST has entered),
+and 24 cycles have passed since its last beat entered, twice the latency.
+After ``rst_n`` it is set while edits are disabled.
 
 5.3 Record and payload timing
 -----------------------------
@@ -617,8 +634,16 @@ wme_edit   clk     20 ps          50 ps early to 25 ps late       60 ps at every
 two further plain ``clk`` flip-flops then make both the assertion and the
 release synchronous, so that no register, RAM enable or RAM address sees the
 reset change between edges. Every other register has a synchronous reset.
-The flops of ``wme_reset_sync`` are not scanned. In scan mode the internal
-reset follows ``rst_n`` directly.
+The start of a request from ``hclk`` is the exception. It takes the
+synchronizer's second stage ANDed with its fourth, so that ``rst_n`` stops it
+at once even with ``clk`` stopped, and the same AND, synchronized to
+``hclk``, is ``STATUS.CLK_READY``. A fall of ``rst_n`` close to a ``clk`` edge
+can then reach some of the handshake's flops at that edge and not others.
+The two asynchronous stages of ``wme_reset_sync`` are not scanned. Its two
+plain stages become scan flops and are stitched like any other, so they
+leave scan mode with shifted values, and ``rst_n`` must be asserted for its
+minimum length after scan test before functional use. In scan mode the
+internal reset follows ``rst_n`` directly.
 
 ``hresetn`` resets the AHB front end (address phase and response) directly,
 as a synchronous input timed against ``hclk``. The rest of the ``hclk``

@@ -17,8 +17,8 @@ the integration notes in `doc/integration.rst`.
 Release 1.0 is commit 4f094b7. On it both levels gave SIGNOFF PASS with
 `signoff run signoff/NAME.toml --release`: the top `babol_wme`
 (runs/reports/babol_wme_signoff.txt, 30 checks passed) and the partition
-`wme_edit` (runs/reports/wme_edit_signoff.txt, 28 checks passed). The RTL
-is frozen at 380a4d8. One target of the specification is still missed:
+`wme_edit` (runs/reports/wme_edit_signoff.txt, 28 checks passed). That
+release's RTL was frozen at 380a4d8. One target of the specification is still missed:
 the clock skew budget of section 8.1 at the top (below), which the
 sign-off command does not judge and the project's `make clock-report`
 does.
@@ -65,6 +65,21 @@ only. Timing figures rest on the SRAMs' typical-only views, and the top's on
 OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 ## Status
+
+The RTL has changed since release 1.0 and every run below. Commit 023e094
+mends three defects at the top's ports: head refreshes of another context
+beside a stream below full rate, a refresh done and aborted in one cycle
+by a warm start, and `STATUS.CLK_READY` and the request guard with `clk`
+stopped; the bench has a failing-before test for each. The top's
+floorplan has changed too (d32ce9d, the key RAMs' pin walls facing each
+other, runs/key_floorplan.rst), judged at global route only so far. The
+new RTL has passed `signoff run --only lock,design,bench,mutants,coverage`
+(bench 16 of 16 items, lines 98.7 %, branches 98.0 %, mutants 28 of 30 and
+20 of 20 in control). It has not yet been laid out and signed off: a
+`make signoff` of it was started and had not ended when this was written,
+so every layout figure below is still that of the RTL of 380a4d8. One
+further contract miss is open in `signoff/pending` (a short cold sample 16
+idle cycles after another context's sample loses one beat).
 
 Release 1.0 (4f094b7) is signed off at both levels (SIGNOFF PASS, also
 with `--release`). Its top was made by the recipe's steps run one at a
@@ -158,7 +173,9 @@ The flow's own CI check of the placed design (`flow/scripts/ci_checks.tcl`,
 constraint names, supplies, utilization, macros, pin sides, chains and
 layers; unconstrained endpoints and constraint limits are judged by
 `signoff run --early` on the same databases. The floorplan check is seen to
-fail on a pin moved to the wrong edge (`make test-check-floorplan`).
+fail on a pin moved to the wrong edge and a macro past the core (`make
+test-check-floorplan`), and at the top on a key RAM wall facing the wrong
+way and on key walls 20 um apart (`make test-check-floorplan-top`).
 
 ## Use
 
@@ -179,9 +196,10 @@ global placement is most of what remains.
 | `make eco-vt-routed` | the threshold round on the routed database itself, into build/flow/babol_wme-final |
 | `make eco-skew VARIANT=final` | on build/flow/babol_wme-final, the buffers that feed only the launching macro or register of a setup path still short made one flavor faster, same size, each kept only where the worst setup slack improves, hold stays at `ECO_VT_HOLD_MARGIN` and no pin goes over its slew limit (flow/scripts/eco_skew.tcl); the final report is written again where a swap was kept |
 | `make eco-slack VARIANT=final` | worst setup, hold and register clock pin slew of build/flow/babol_wme-final and its count of pins over their slew limit, read in a session of its own from the final report's database and extraction, into slack.txt there, on which `make eco` decides (flow/scripts/eco_slack.tcl) |
-| `make eco-repair` | the repair round, from build/flow/babol_wme or, with `ECO_FROM=final`, from build/flow/babol_wme-final, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); its router rewires the whole top. A round whose input DEF, netlist and SDC, flow, constraints, Makefile and views are unchanged is copied back from build/eco-cache instead (flow/scripts/eco_cache.py; `make test-eco-cache`) |
+| `make eco-repair` | the repair round, from build/flow/babol_wme or, with `ECO_FROM=final`, from build/flow/babol_wme-final, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); the other nets keep their wires, though the installed router still sweeps the whole die in its first iterations, and each round writes the nets that changed beyond the freed ones to reports/route_diff.txt (flow/scripts/route_diff.py, `make test-route-diff`). A round whose input DEF, netlist and SDC, flow, constraints, Makefile and views are unchanged is copied back from build/eco-cache instead (flow/scripts/eco_cache.py; `make test-eco-cache`) |
 | `make eco-vt` | the threshold round on the repair round's routed result, into build/flow/babol_wme-final, which sign-off and the checks read: cells on paths short of 10 ps made one flavor faster, same size only, every wire kept (flow/scripts/eco_vt.tcl, eco_apply.tcl) |
 | `make clock-report CLOCK_SPEF=global_route CLOCK_ODB=build/flow/%/results/5_1_grt.odb CLOCK_FOLDER_babol_wme=babol_wme` | the clock budgets of a tree judged on the globally routed database |
+| `make route-correlation LEVEL=...` | global route against the routed database of a level: slack, parasitics, wire lengths per layer and clock arrivals |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of every mode for both levels, with the UPF, in build/views/LEVEL |
 | `make project-checks` | the project's own checks on the final databases |
 | `make ir-maps`, `make pictures` | the drop maps and layout pictures in runs/ from the final runs |
