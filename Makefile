@@ -76,9 +76,10 @@ finish: synth
 # written by eco-slack in a fresh session) does a repair round follow:
 # it repairs slew, setup and hold with the routed wires' extraction,
 # adds and moves cells, and routes the nets it touched again
-# (eco_repair.tcl, build/flow/babol_wme-eco). Its router rewires the
-# whole top (about 100 minutes), so the threshold round then runs again
-# on its result, into build/flow/babol_wme-final, followed by eco-skew,
+# (eco_repair.tcl, build/flow/babol_wme-eco). Every other net keeps its
+# wires, but the installed router still sweeps the whole die in its first
+# iterations (73 to 106 minutes in the clean runs before a2194e5), and the
+# threshold round then runs again on its result, into build/flow/babol_wme-final, followed by eco-skew,
 # and the figures are read again. The first repair round starts from the
 # routed database, a later one from the last final database, up to
 # ECO_REPAIR_ROUNDS rounds: on the clean run of 6d9a1be one round left

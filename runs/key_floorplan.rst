@@ -107,6 +107,12 @@ the clock nets routed from M5 up).
 5. Open
 -------
 
-No database of the facing walls has been routed in detail yet, so the
-routed clock report, DRC in the 40 um channel and the insertion delay of
-specification section 8.1 stay open until the next full run.
+The ``make signoff`` of 023e094, the first full run on the facing walls
+(with the RTL mends of runs/port_defects.rst), read at global route: clk
+register skew 48.4 ps at SS and 39.6 ps at FF, hclk 36.2 and 30.3 ps,
+setup +30.11 ps, hold +15.16 ps, no overflow, and 2 tree pins over 60 ps
+at SS (worst 69.1 ps at ``clkbuf_route_repeat_5/A``, a repeater that the
+stage's own clock repair put on a net of the lane pool's load gate). Its
+detailed routing had not finished when this was written, so the routed
+clock report, DRC in the 40 um channel and the insertion delay of
+specification section 8.1 stay open.
