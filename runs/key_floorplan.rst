@@ -113,6 +113,8 @@ register skew 48.4 ps at SS and 39.6 ps at FF, hclk 36.2 and 30.3 ps,
 setup +30.11 ps, hold +15.16 ps, no overflow, and 2 tree pins over 60 ps
 at SS (worst 69.1 ps at ``clkbuf_route_repeat_5/A``, a repeater that the
 stage's own clock repair put on a net of the lane pool's load gate). Its
-detailed routing had not finished when this was written, so the routed
+detailed routing left 35,522 violations after iteration 0, 5,526 after
+iteration 1 and 4,278 after iteration 2, and had not finished when the
+session ended (iteration 3 running, 26.5 GB at 8 threads), so the routed
 clock report, DRC in the 40 um channel and the insertion delay of
 specification section 8.1 stay open.

@@ -38,4 +38,4 @@ clean-6d9a1be-final,6d9a1be,babol_wme,6_final,-0.006,-0.006,0.003,0,0,10400,8305
 clean-6d9a1be-round2,016af77,babol_wme,6_final,0.012,0.000,0.012,0,0,10403,83055,"seeded: the clean run of 6d9a1be's final top continued with a second repair round (10 slew buffers, 5 hold buffers, 56 nets changed, router 96 min over the whole die) and its threshold round (-6.80 ps, the same endpoint), then make eco-skew (3 launch clock buffers of key RAM 1 one flavor faster: +12.09 ps in a fresh session); signoff -j 4: SIGNOFF FAIL on rtl alone (3,361 s; --only rtl on the same database PASS in 150 s), 28 checks pass incl. slack, electrical, record, drc, lvs, ir, mutants, goals; setup +11.9 ps SS, hold +11.6 ps FF, no pin over its slew limit, power 43.45 mW; runs/clean_signoff.rst"
 clean-b80fe3f-final,b80fe3f,babol_wme,6_final,0.012,0.000,0.012,0,0,10403,83055,"make signoff from an empty build folder, started at d363f54, moved to b80fe3f before its ECO and to e61e8ed during it, spanning two sessions (runs/clean_signoff.rst): partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks): setup +12.5 ps SS, hold +12.3 ps FF, no data pin over 320 ps, rtl PASS in 1,801 s, power 43.45 mW, IR drop 1.88 %; ECO: threshold round and make eco-skew, two repair rounds (router 86 and 73 min); flat timing PASS (+12.5 / +12.3 ps); project checks pass but the top's clock report (clk skew 63.2 ps SS, 9 tree pins over 60 ps)"
 facing-grt,uncommitted,babol_wme,5_1_grt,0.028,0.000,0.014,0,n/a,n/a,n/a,"key macro walls facing across 40 um, key macros on the track grid below the north edge (the floorplan commit after a2194e5), make global-route at 8 threads: setup +27.73 ps, hold +14.33 ps at the stage end, no overflow (M2 42.9 %); make clock-report CLOCK_SPEF=global_route func_on: clk skew 52.6 ps SS and 34.1 ps FF, hclk 42.4 and 33.8 ps, 0 tree pins over 60 ps (worst 52.5 ps SS), clk mean 451.5 ps SS; 6 clock repeaters at global route; runs/key_floorplan.rst"
-mends-023e094-grt,023e094,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"make signoff of 023e094 (RTL mends of the head refresh pick, warm-start abort and CLK_READY; floorplan of d32ce9d) at 8 threads, started 20:21 UTC from a build folder holding only the partition: global route ended 21:37 with setup +30.11 ps, hold +15.16 ps, no overflow; make clock-report CLOCK_SPEF=global_route func_on: clk skew 48.4 ps SS and 39.6 ps FF, hclk 36.2 and 30.3 ps, 2 tree pins over 60 ps at SS (worst 69.1 ps at clkbuf_route_repeat_5/A, a repeater that global_route_post put on a lane pool load_clk net), 0 at FF; detailed routing still running when recorded"
+mends-023e094-grt,023e094,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"make signoff of 023e094 (RTL mends of the head refresh pick, warm-start abort and CLK_READY; floorplan of d32ce9d) at 8 threads, started 20:21 UTC from a build folder holding only the partition: global route ended 21:37 with setup +30.11 ps, hold +15.16 ps, no overflow; make clock-report CLOCK_SPEF=global_route func_on: clk skew 48.4 ps SS and 39.6 ps FF, hclk 36.2 and 30.3 ps, 2 tree pins over 60 ps at SS (worst 69.1 ps at clkbuf_route_repeat_5/A, a repeater that global_route_post put on a lane pool load_clk net), 0 at FF; detailed routing from about 21:38: 35,522 violations after iteration 0, 5,526 after 1, 4,278 after 2, iteration 3 running at 00:04 (peak 26.5 GB at 8 threads), stopped with the session"
