@@ -476,7 +476,6 @@ pictures:
 	  PICTURE_PNG=runs/babol_wme_final.png $(OPENROAD) flow/scripts/save_picture.tcl
 
 # Every check runs; the recipe fails at the end if any of them failed.
-# The top's clock report misses its budget (signoff/pending).
 # Flat timing reads the sign-off runs' netlists and parasitics; the
 # layout checks read the flow's databases only.
 LAYOUT_CHECKS  = "check-floorplan LEVEL=wme_edit CHECK_STAGE=3_place" \

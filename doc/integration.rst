@@ -13,13 +13,13 @@ function, pipeline and budgets are given in the Babol-WME Specification,
 and the ports and registers in the Babol-WME Interface Specification. These
 notes give what the chip must provide around the block.
 
-Both levels are signed off: ``signoff run signoff/NAME.toml --release``
-gave SIGNOFF PASS for ``babol_wme`` (run ``top-third``) and ``wme_edit``
-(run ``edit-closure``) at commit 4f094b7, release 1.0. The top's clock
-tree misses the skew budget of the Babol-WME Specification, section 8.1,
-which the project's own clock report judges; it stands in
-``signoff/pending``. Each figure in these notes names the run that gave it
-(section 10).
+The layout described here is that of run ``mends-023e094-final``
+(``runs/runs.csv``), the ``make signoff`` of commit 023e094. Its
+sign-off state is given in the README, section "Present result": the
+partition gave SIGNOFF PASS, and the top's state and any miss are listed
+there. Release 1.0 (commit 4f094b7) was signed off at both levels with
+``--release`` on the RTL before the port mends of 023e094. Each figure in
+these notes names the run that gave it (section 10).
 
 2. Ports
 ========
@@ -28,8 +28,8 @@ which the project's own clock report judges; it stands in
 ---------
 
 The pins are placed by interface, as listed below. The block is
-235.548 um wide and 148.23 um high (the top's LEF view of run
-``top-closure``, section 9).
+235.494 um wide and 148.23 um high (the top's LEF view of run
+``mends-023e094-final``, section 9).
 
 ============================  =====================================================  ===============================================
 Interface                     Ports                                                  Edge
@@ -113,7 +113,8 @@ The clock tree budgets (register skew, macro and partition clock pins,
 slew) are given in the Specification, section 8.1. The clocks are
 propagated in the SDC views. The Liberty views of the partition carry its
 insertion delay, which was 136.4 ps on average with 12.1 ps of skew at SS
-in run ``edit-closure`` (runs/reports/clock_report_wme_edit.txt).
+in run ``edit-closure`` (runs/reports/clock_report_wme_edit.txt); the
+partition's database is unchanged since.
 
 4. Supply
 =========
@@ -132,8 +133,8 @@ the sites of this rule, through the points in
 -----------------
 
 The partition is placed at x = 168.96 to 221.34 um and y = 48.96 to
-111.33 um in the top's routed database of run ``top-final`` (the first
-whole run; the floorplan script places it the same way in every run). Its outline
+111.33 um in the top's routed database of run ``mends-023e094-final``
+(the floorplan script places it the same way in every run). Its outline
 holds the two sites of column i = 4 below, which the package assigns to
 VDD_WM.
 
@@ -164,11 +165,11 @@ of the last runs are listed below.
 ============================  =======  ========  ==============
 Rail and level                Limit    Measured  Run
 ============================  =======  ========  ==============
-VDD, top                      2.1%     1.90%     ``top-third``
-VSS, top                      2.1%     1.42%     ``top-third``
-VDD_WM, top to the pins       2.1%     0.40%     ``top-third``
-VDD_WM, inside the partition  0.3%     0.275%    ``edit-closure``
-VSS, inside the partition     0.3%     0.11%     ``edit-closure``
+VDD, top                      2.1%     1.99%     ``mends-023e094-final``
+VSS, top                      2.1%     1.05%     ``mends-023e094-final``
+VDD_WM, top to the pins       2.1%     0.40%     ``mends-023e094-final``
+VDD_WM, inside the partition  0.3%     0.275%    ``mends-023e094-final``
+VSS, inside the partition     0.3%     0.11%     ``mends-023e094-final``
 ============================  =======  ========  ==============
 
 5. Power-down and power-up
@@ -265,9 +266,9 @@ plain stages are stitched like any other flop and leave scan mode with
 shifted values, so ``rst_n`` must be asserted for its minimum length
 (section 6) after scan test before functional use. A synchronizer's first stage is placed
 in its chain just before its second stage, so no chain ends on it.
-``make scan-sim`` flushed every chain on the final databases, 8,231 flops in
-20 chains at the top and 486 flops in 2 chains in the partition (README,
-Status).
+``make scan-sim`` flushed every chain on the final databases of run
+``mends-023e094-final``, 8,230 flops in 20 chains at the top and 486
+flops in 2 chains in the partition.
 
 7.2 Memory BIST
 ---------------
@@ -364,8 +365,8 @@ are expanded, and each port delay names its reference register clock pin.
 They keep the driving cells and loads of section 2.2.
 
 ``make views`` fails when any view is missing or empty. On the final
-databases of runs ``edit-closure`` and ``top-third`` (the top from its
-ECO's last folder) it wrote every view above and passed.
+databases of run ``mends-023e094-final`` (the top from its ECO's
+folder) it wrote every view above and passed.
 
 10. Estimates
 =============
@@ -376,27 +377,26 @@ corners. The top's figures also rest on the partition's abstract (its
 Liberty and LEF views) in place of its netlist. The figures below are
 therefore estimates in that respect.
 
-=================================  ===========================  ========================  ==========================
-Figure                             Value                        Run                       Rests on
-=================================  ===========================  ========================  ==========================
-Partition setup and hold slack     +64.0 ps, +12.3 ps           ``edit-closure``          typical-only SRAM views
-Top setup and hold slack           +15.9 ps, +3.1 ps            ``top-third``             typical-only SRAM views,
-                                                                                          partition abstract
-Slack across ``u_edit``, flat      +204.9 ps setup,             ``make flat-timing``,     typical-only SRAM views
-                                   +35.0 ps hold                ``top-third``
-Partition power                    4.26 mW                      ``edit-closure``          SRAM power at the
-                                                                                          Specification's figure
-Top power                          41.34 mW                     ``top-third``             SRAM power at the
-                                                                                          Specification's figure,
-                                                                                          partition abstract
-Static drop, both rails            section 4.2                  ``top-third``,            the power figures above
-                                                                ``edit-closure``
-Liberty views of both levels       section 9                    ``make views``            typical-only SRAM views,
-                                                                                          and the top's on
-                                                                                          the partition's views
-Partition port budgets             section 2.3                  none                      estimates of the top's
-                                                                                          wires and gates
-=================================  ===========================  ========================  ==========================
+=================================  ===========================  ==========================  ==========================
+Figure                             Value                        Run                         Rests on
+=================================  ===========================  ==========================  ==========================
+Partition setup and hold slack     +64.0 ps, +12.3 ps           ``mends-023e094-final``     typical-only SRAM views
+Top setup and hold slack           +14.2 ps, +5.3 ps            ``mends-023e094-final``     typical-only SRAM views,
+                                                                                            partition abstract
+Slack across ``u_edit``, flat      +190.4 ps setup,             ``make flat-timing``,       typical-only SRAM views
+                                   +23.1 ps hold                ``mends-023e094-final``
+Partition power                    4.25 mW                      ``mends-023e094-final``     SRAM power at the
+                                                                                            Specification's figure
+Top power                          43.66 mW                     ``mends-023e094-final``     SRAM power at the
+                                                                                            Specification's figure,
+                                                                                            partition abstract
+Static drop, both rails            section 4.2                  ``mends-023e094-final``     the power figures above
+Liberty views of both levels       section 9                    ``make views``              typical-only SRAM views,
+                                                                                            and the top's on
+                                                                                            the partition's views
+Partition port budgets             section 2.3                  none                        estimates of the top's
+                                                                                            wires and gates
+=================================  ===========================  ==========================  ==========================
 
-The runs are those of ``runs/runs.csv`` and ``runs/signoff.csv``, recorded
-in ``runs/signoff_first.rst``.
+The runs are those of ``runs/runs.csv`` and ``runs/signoff.csv``; run
+``mends-023e094-final`` is recorded in ``runs/port_defects.rst``, section 4.

@@ -39,3 +39,5 @@ clean-6d9a1be-round2,016af77,babol_wme,6_final,0.012,0.000,0.012,0,0,10403,83055
 clean-b80fe3f-final,b80fe3f,babol_wme,6_final,0.012,0.000,0.012,0,0,10403,83055,"make signoff from an empty build folder, started at d363f54, moved to b80fe3f before its ECO and to e61e8ed during it, spanning two sessions (runs/clean_signoff.rst): partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks): setup +12.5 ps SS, hold +12.3 ps FF, no data pin over 320 ps, rtl PASS in 1,801 s, power 43.45 mW, IR drop 1.88 %; ECO: threshold round and make eco-skew, two repair rounds (router 86 and 73 min); flat timing PASS (+12.5 / +12.3 ps); project checks pass but the top's clock report (clk skew 63.2 ps SS, 9 tree pins over 60 ps)"
 facing-grt,uncommitted,babol_wme,5_1_grt,0.028,0.000,0.014,0,n/a,n/a,n/a,"key macro walls facing across 40 um, key macros on the track grid below the north edge (the floorplan commit after a2194e5), make global-route at 8 threads: setup +27.73 ps, hold +14.33 ps at the stage end, no overflow (M2 42.9 %); make clock-report CLOCK_SPEF=global_route func_on: clk skew 52.6 ps SS and 34.1 ps FF, hclk 42.4 and 33.8 ps, 0 tree pins over 60 ps (worst 52.5 ps SS), clk mean 451.5 ps SS; 6 clock repeaters at global route; runs/key_floorplan.rst"
 mends-023e094-grt,023e094,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"make signoff of 023e094 (RTL mends of the head refresh pick, warm-start abort and CLK_READY; floorplan of d32ce9d) at 8 threads, started 20:21 UTC from a build folder holding only the partition: global route ended 21:37 with setup +30.11 ps, hold +15.16 ps, no overflow; make clock-report CLOCK_SPEF=global_route func_on: clk skew 48.4 ps SS and 39.6 ps FF, hclk 36.2 and 30.3 ps, 2 tree pins over 60 ps at SS (worst 69.1 ps at clkbuf_route_repeat_5/A, a repeater that global_route_post put on a lane pool load_clk net), 0 at FF; detailed routing from about 21:38: 35,522 violations after iteration 0, 5,526 after 1, 4,278 after 2, iteration 3 running at 00:04 (peak 26.5 GB at 8 threads), stopped with the session"
+mends-023e094-route,023e094,babol_wme,5_2_route,0.014,0.000,0.005,0,0,n/a,n/a,"make signoff of 023e094 resumed at 00:44 UTC on 2026-12-30 in the same build folder, from the stored global route (row mends-023e094-grt), 8 threads: detailed routing 35,522, 5,526, 4,278, 158, 6 and 0 violations after iterations 0 to 5, 2 h 28 min in the router (route stage 2 h 37 min, peak 29.4 GB); make eco's threshold round read setup +14.17 ps, hold +5.32 ps and no register clock pin over 60 ps with the flow's extraction, and made 0 swaps; eco-skew 0 swaps; eco-slack: worst clock pin slew 41.33 ps, 0 pins over their slew limit; no repair round; runs/port_defects.rst section 4"
+mends-023e094-final,023e094,babol_wme,6_final,0.014,0.000,0.005,0,0,10313,83178,"final databases of the same make signoff (4 h 14 min wall clock from the resume): wme_edit SIGNOFF PASS (28 checks); babol_wme first sign-off run FAIL on rtl (3,748 s, 537 registers, 6 hrdata outputs, 2 macro inputs through 21 registers without partner in the optimised reading) and record (wire 545,602 um against 614,699 recorded, excepted endpoints 27,514 against 27,520), 28 passed: setup +14.2 ps SS, hold +5.3 ps FF, power 43.66 mW, IR 1.99 % (13.95 mV), drc 0; signoff run --only rtl on the same database and configuration (own --out): PASS in 176 s; make clock-report PASS at both levels (top clk 44.9 ps SS / 31.4 ps FF, hclk 31.2 / 25.3 ps, worst tree pin 55.6 ps SS); flat timing, scan flush (20 chains, 8,230 flops), reset, power cycle, clamp, SLVT share, floorplan checks and views PASS; runs/port_defects.rst section 4"

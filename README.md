@@ -10,147 +10,105 @@ built in ASAP7 at 1.0 GHz with nine SRAM macros and a watermark edit partition
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`, and
 the integration notes in `doc/integration.rst`.
 
-<img src="runs/babol_wme_final.png" width="480" alt="Routed top level: map RAMs west, key RAMs north-west, head register files in the centre, the partition east">
+<img src="runs/babol_wme_final.png" width="480" alt="Routed top level: map RAMs west, key RAMs north with their pin walls facing each other, head register files in the centre, the partition east">
 
-## Release 1.0
+## Present result
 
-Release 1.0 is commit 4f094b7. On it both levels gave SIGNOFF PASS with
-`signoff run signoff/NAME.toml --release`: the top `babol_wme`
-(runs/reports/babol_wme_signoff.txt, 30 checks passed) and the partition
-`wme_edit` (runs/reports/wme_edit_signoff.txt, 28 checks passed). That
-release's RTL was frozen at 380a4d8. One target of the specification is still missed:
-the clock skew budget of section 8.1 at the top (below), which the
-sign-off command does not judge and the project's `make clock-report`
-does.
+The RTL of 023e094 (head refresh pick, warm-start abort and CLK_READY
+mended; runs/port_defects.rst) with the key RAM floorplan of d32ce9d
+(runs/key_floorplan.rst) was laid out once by `make signoff`, which
+started at 023e094 and resumed in the same build folder after a stop in
+detailed routing (runs/port_defects.rst, section 4; rows
+mends-023e094-grt, mends-023e094-route and mends-023e094-final of
+runs/runs.csv). Its ECO made no swap and needed no repair round, so the
+final database keeps the routed database's cells and wires.
 
-A clean `make signoff` from an empty build folder, the run of b80fe3f
-(runs/clean_signoff.rst), gives SIGNOFF PASS at both levels: `wme_edit`
-with 27 checks and `babol_wme` with 29 (setup +12.5 ps at SS, hold
-+12.3 ps at FF, workload power 43.45 mW). Its databases are not those
-of release 1.0, whose top's placement had been made on the partition's
-previous timing views, which make did not track; the release's figures
-below therefore stay those of release 1.0, with the clean run's beside
-them where they differ. The clean run misses the same target as the
-release, the clock skew budget of section 8.1 at the top (Status).
+- `wme_edit`: SIGNOFF PASS, 28 checks (its RTL, flow and views are
+  unchanged by the mends).
+- `babol_wme`: the sign-off run inside `make signoff` gave SIGNOFF FAIL
+  on two checks, 28 passing. **rtl** failed after 3,748 s with the
+  signature of the earlier full runs (next section); the same command
+  with `--only rtl` on the same database passed in 176 s. **record**
+  failed because this layout's figures moved (wire 545,602 um against
+  614,699 recorded).
+  A second sign-off run of the same databases with `--record`, which
+  renews runs/signoff.csv, had not ended when this was written.
+
+Release 1.0 (commit 4f094b7, RTL frozen at 380a4d8) was signed off at
+both levels with `--release`; its records are runs/signoff_first.rst and
+runs/third_closure.rst. Its RTL has the port defects mended since, so
+none of its figures is given here.
 
 ## Targets and measured figures
 
-The table compares the statement of work's targets with the figures of the
-release runs (build/signoff/LEVEL, recorded in runs/signoff.csv) and of the
-project's own checks on the same databases. "Third closure run" is the
-top's database of runs/third_closure.rst, signed off at 4f094b7; the
-partition's database is that of its closure run, rebuilt byte-identical
-since (runs/second_closure.rst).
+Figures from the final databases of the make signoff of 023e094: the
+sign-off runs (build/signoff/NAME, summary lines in
+runs/reports/babol_wme_mends_signoff.txt) and the project's own checks
+in the same `make signoff`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner | `signoff run signoff/wme_edit.toml --release`, 4f094b7 |
-| Main clock at SS, top | 1.0 GHz | setup +15.9 ps at SS, hold +3.1 ps at FF, every mode and corner; sixth tree's run: setup +1.2 ps, hold +6.9 ps (top sign-off fails record alone, cell area); clean run of 6d9a1be: setup **-5.8 ps** at SS on 1 endpoint, hold +3.0 ps at FF (top sign-off fails slack and electrical); clean run of b80fe3f: setup +12.5 ps at SS, hold +12.3 ps at FF, SIGNOFF PASS at both levels, flat timing the same | third closure run, `signoff run signoff/babol_wme.toml --release`, 4f094b7; run of 99dd128; run of 6d9a1be; `make signoff`, run of b80fe3f |
-| Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in all 12 runs, on RTL and both netlists | both release runs |
-| Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received | both release runs |
-| Cells | about 52,000 | 83,055 at the top after synthesis (sign-off's count), 2,470 in the partition | both release runs |
-| SLVT share | at most 28% of instances | 0.92% at the top, 0.64% in the partition | `make slvt-share`, third closure run |
-| Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,915 um2 (235.5 x 148.2 um), 54.3% | `make check-floorplan`, third closure run |
-| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.90%, VSS 1.42%; worst 1.88% in the clean run of b80fe3f | third closure run, release run; run of b80fe3f |
-| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition | both release runs |
-| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 205.1 ps and hclk 87.4 ps at SS: **not met**; partition 12.1 ps; fifth tree's run: top clk 59.0 ps, hclk 41.5 ps at SS, still **not met**; sixth tree's run: clk 64.1 ps at SS and 48.2 ps at FF, hclk 36.1 and 28.3 ps, 34 tree pins over 60 ps at SS, **not met**; clean run of 6d9a1be: clk 62.6 ps at SS and 46.6 ps at FF, hclk 36.9 and 30.7 ps, 9 tree pins over 60 ps at SS (worst 128.3 ps), **not met**; clean run of b80fe3f: clk 63.2 ps at SS and 46.3 ps at FF, hclk 36.6 and 30.6 ps, 9 tree pins over 60 ps at SS (worst 124.8 ps), **not met** | `make clock-report`, third closure run; run of 1d72ccd; run of 99dd128; run of 6d9a1be; run of b80fe3f |
-| Clock-pin slew | 60 ps | 56.8 ps at TT at the top (worst of 7,749 pins); partition passes | both release runs |
-| Data slew | 320 ps | no pin over at any corner, both levels; the same in the clean run of b80fe3f | both release runs; run of b80fe3f |
-| Coverage | 90% of lines and branches | 98.7% and 98.0% (top) | top release run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 (top) | top release run |
+| Target | Limit | Measured |
+|---|---|---|
+| Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner |
+| Main clock at SS, top | 1.0 GHz | setup +14.2 ps at SS, hold +5.3 ps at FF, every mode and corner; flat timing the same, paths across `u_edit` +190.4 ps setup and +23.1 ps hold |
+| Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in every run, on RTL and both netlists |
+| Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received |
+| Cells | about 52,000 | 83,178 at the top after synthesis (sign-off's count), 2,470 in the partition |
+| SLVT share | at most 28% of instances | 0.39% at the top, 0.64% in the partition (`make slvt-share`) |
+| Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,907 um2 (235.5 x 148.2 um), 54.3% (`make check-floorplan`) |
+| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.99% (13.9 mV), VSS 1.05% |
+| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition |
+| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 44.9 ps at SS and 31.4 ps at FF, hclk 31.2 and 25.3 ps, worst tree pin 55.6 ps at SS, every block clock pin inside its window; partition PASS (`make clock-report`, flow extraction) |
+| Clock-pin slew | 60 ps | 35.3 ps at TT at the top (worst of 7,746 register clock pins); partition passes |
+| Data slew | 320 ps | no pin over at any corner, both levels (worst 289.2 ps at SS at the top) |
+| Coverage | 90% of lines and branches | 98.7% and 98.0% (top) |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (top) |
 
-Power at the bench's workload is 4.26 mW in the partition and
-41.34 mW at the top (release runs), with each SRAM at the specification's figure
+Power at the bench's workload is 4.25 mW in the partition and
+43.66 mW at the top, with each SRAM at the specification's figure
 only. Timing figures rest on the SRAMs' typical-only views, and the top's on
 OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 ## Status
 
-The RTL has changed since release 1.0 and every run below. Commit 023e094
-mends three defects at the top's ports: head refreshes of another context
-beside a stream below full rate, a refresh done and aborted in one cycle
-by a warm start, and `STATUS.CLK_READY` and the request guard with `clk`
-stopped; the bench has a failing-before test for each. The top's
-floorplan has changed too (d32ce9d, the key RAMs' pin walls facing each
-other, runs/key_floorplan.rst), judged at global route only so far. The
-new RTL has passed `signoff run --only lock,design,bench,mutants,coverage`
-(bench 16 of 16 items, lines 98.7 %, branches 98.0 %, mutants 28 of 30 and
-20 of 20 in control). It has not yet been laid out and signed off: a
-`make signoff` of it was started and had not ended when this was written,
-so every layout figure below is still that of the RTL of 380a4d8. One
-further contract miss is open in `signoff/pending` (a short cold sample 16
-idle cycles after another context's sample loses one beat).
+Met by this result and not before: the top's clock budgets of section
+8.1. The facing key RAM walls took the lane pool's tree nets out of the
+key RAM's pin channel, where the router had detoured them
+(runs/key_floorplan.rst), and every routed top before missed the clk
+skew budget at SS.
 
-Release 1.0 (4f094b7) is signed off at both levels (SIGNOFF PASS, also
-with `--release`). Its top was made by the recipe's steps run one at a
-time.
+Open or weak:
 
-One `make signoff` from an empty build folder has since given SIGNOFF
-PASS at both levels (runs/clean_signoff.rst, section "Clean run of
-b80fe3f"): `wme_edit` with 27 checks passing and `babol_wme` with 29,
-setup +12.5 ps at SS, hold +12.3 ps at FF, no data pin over its slew
-limit, workload power 43.45 mW, IR drop 1.88 % and cell area 10,403 um2.
-The run spanned two sessions: it was started at d363f54, moved to
-b80fe3f before its ECO and to e61e8ed during the ECO's first repair
-round (those commits touch only the ECO's scripts and Makefile targets,
-the repair rounds' cache and documents), stopped once in that round and
-resumed in the same folder. Its ECO took a threshold round, the
-launch-clock stage and two repair rounds. Flat timing on the same
-databases passes (+12.5 ps setup at SS, +12.3 ps hold at FF), as do the
-scan flush, reset, power-cycle, clamp, SLVT-share and both floorplan
-checks and the views. `make signoff` still exits with an error, since
-the top misses the clock budgets of section 8.1 in `make clock-report`
-(row clock_report below).
+- The top's rtl check varies between runs on the same kind of database:
+  inside a full sign-off run it goes on to a third reading of the RTL,
+  in which 21 registers (`passed_context` and 16 more) have no partner,
+  and fails through them; alone it proves every point on its second
+  reading (176 s here). The cause was not found from outside the
+  command.
+- `signoff/pending`, cold_after_change_short: a 12-beat cold sample with
+  6 clear bytes, 16 idle cycles after another context's processed
+  sample at 705 beats per 1,000 cycles, passes its beat 11 as received,
+  against the source contract of specification section 4.5. Not mended.
+- Detailed routing took 2 h 28 min here (iterations of 35 to 49 minutes
+  at the start) against about 80 minutes for the old key RAM
+  arrangement; the cause was not found. The whole `make signoff` took
+  4 h 14 min from the stored global route.
+- The ECO's repair round (flow/scripts/eco_repair.tcl) was not needed
+  and did not run on this layout; it stays in `make eco` for a layout
+  whose figures miss. Since a2194e5 it keeps unchanged nets' wires, and
+  its router time since then has not been measured.
 
-Closed in this round:
-
-- The top's setup (-5.8 ps in the run of 6d9a1be) and data slew (26
-  pins over 320 ps there) are met by `make eco`'s launch-clock stage
-  (`make eco-skew`, flow/scripts/eco_skew.tcl, 016af77) and a second
-  repair round (d363f54).
-- The rtl check passed inside the full run (1,801 s), where it had
-  failed in the two full runs before on the same kind of database while
-  passing alone on them (runs/clean_signoff.rst, "Second repair round
-  and launch clocks"). Its verdict on this top has thus varied between
-  full runs, and the cause was not found from outside the command.
-- `make eco-repair` keeps each repair round under a key of its inputs'
-  content and copies a saved round back (flow/scripts/eco_cache.py,
-  e61e8ed), so that a stopped `make signoff` resumes behind its last
-  round.
-- CI: the landed `.ci/run` of b80fe3f passed in 899 s.
-
-Open, in `signoff/pending` with its figure:
-
-- The top's clock tree misses the budget of section 8.1 (row
-  clock_report): on the clean run's final database clk register skew
-  63.2 ps at SS against 50 (46.3 ps at FF, hclk 36.6 and 30.6 ps meet
-  it), and 9 tree pins over 60 ps at SS (worst 124.8 ps). The sign-off
-  command's own clock checks, which judge clock-pin slew at TT, pass.
-  The cause is the router's detours of lane pool clock nets whose
-  drivers stand in the key RAM's pin channel (runs/clock_skew_cause.rst,
-  section 10); leaf buffers moved to their registers (trial 8), clock
-  layers from M5 up (trial 12) and repeaters on slow tree nets (trial
-  15) each missed it.
-- A full `make signoff` takes about 8 hours of run time on this
-  machine, each of the ECO's repair rounds about 1.5 of them, so it can
-  span sessions; with
-  the rounds saved, a resumed run repeats only the steps after the last
-  saved round.
-
-The project's own checks, which the sign-off command does not make, are
-listed below with their results on release 1.0's final databases; on the
-fifth tree's run and on the clean run of b80fe3f they all passed but the
-top's clock report (Status above, runs/clean_signoff.rst).
+The project's own checks, which the sign-off command does not make, on
+the final databases of this run:
 
 | Check | Command | Result on the final databases |
 |---|---|---|
-| Scan flush through every chain | `make scan-sim` | PASS: 20 chains with 8,233 flops at the top, 2 chains with 486 flops in the partition |
-| Four-state reset simulation (Icarus, RTL) | `make reset-sim` | PASS, in CI |
-| Power cycle on the final netlists | `make power-cycle-sim` | PASS on the third closure run's netlists (204 s), with the cells' registers started at seeded values (runs/reports/power_cycle_sim.txt); with them at X (`--x-init`) the closure netlists gave unknown data from registers without reset |
+| Scan flush through every chain | `make scan-sim` | PASS: 20 chains with 8,230 flops at the top, 2 chains with 486 flops in the partition |
+| Four-state reset simulation (Icarus, RTL) | `make reset-sim` | PASS, also in CI |
+| Power cycle on the final netlists | `make power-cycle-sim` | PASS (255 s), the cells' registers started at seeded values |
 | Clamps are each partition output's only load | `make clamp-check` | PASS: 21 outputs, each loaded by its clamp alone |
-| SLVT share per level | `make slvt-share` | PASS: 0.92% at the top, 0.64% in the partition |
-| Flat timing across both levels | `make flat-timing` | PASS: setup +15.9 ps at SS, hold +3.1 ps at FF; paths across `u_edit` keep +204.9 ps setup and +35.0 ps hold (runs/reports/flat_timing_summary.txt) |
-| Clock budgets per level | `make clock-report` | **FAIL** at the top (clk skew 205.1 ps, hclk 87.4 ps, tree slew 263.0 ps at SS); macro and partition pins within their window; PASS in the partition |
+| SLVT share per level | `make slvt-share` | PASS: 0.39% at the top, 0.64% in the partition |
+| Flat timing across both levels | `make flat-timing` | PASS: setup +14.2 ps at SS, hold +5.3 ps at FF (runs/reports/flat_timing_summary_mends.txt) |
+| Clock budgets per level | `make clock-report` | PASS at both levels (runs/reports/babol_wme_mends_clock.txt) |
 | Utilization, keep-outs, pin sides, macros, chains, layers | `make check-floorplan` | PASS at both levels |
 | Hand-off views | `make views` | PASS: every view written for both levels |
 
