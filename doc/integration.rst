@@ -311,8 +311,9 @@ The design is built with two lanes (Specification, section 9.1). The rate,
 the sample lengths and the clear bytes ahead of protected data that the
 source must keep at two lanes are given in the Specification, section 4.5,
 and the rules on samples and idle cycles in the Interface Specification,
-section 2. A beat that breaks them leaves as received and is counted. It
-is never output as plaintext.
+section 2. A beat that breaks them is processed as usual or leaves as
+received and is counted; it is never output as plaintext or under a wrong
+key (Interface Specification, section 2).
 
 9. Hand-off views
 =================
