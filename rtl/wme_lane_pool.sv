@@ -372,16 +372,13 @@ module wme_lane_pool #(
   // ----------------------------------------------------------------------
   // Cold start
   // ----------------------------------------------------------------------
-  // The ready lanes take blocks 0 and 1 of both keys in the order content
-  // 0, local 0, content 1, local 1, straight from the key RAM outputs, and
-  // every busy lane is aborted. The aborted lanes take what is left in the
-  // next cycle, while the RAM outputs still hold.
+  // Every lane takes one of blocks 0 and 1 of both keys, in the order
+  // content 0, local 0, content 1, local 1, straight from the key RAM
+  // outputs. A busy lane is aborted and loaded in the same cycle. The next
+  // cycle only books the issued blocks into the keystream buffers.
   logic             cold_steer;
   logic             cold_fill_q;
   logic [3:0]       cold_issued_q;
-  logic [3:0]       cold_issued_late;
-  logic [3:0]       cold_all;
-  logic [2:0]       cold_early_count;
   logic [1:0]       cold_type [LANES];
   logic [LANES-1:0] cold_lane;
   logic [1:0]       cold_count [2];
@@ -389,24 +386,12 @@ module wme_lane_pool #(
   assign cold_steer = start_candidate && start_idle;
 
   always_comb begin
-    cold_early_count = {2'd0, cold_issued_q[0]} + {2'd0, cold_issued_q[1]}
-                     + {2'd0, cold_issued_q[2]} + {2'd0, cold_issued_q[3]};
-    cold_issued_late = 4'd0;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0] rank;
-      rank = cold_fill_q ? cold_early_count : 3'd0;
-      for (int lower = 0; lower < lane; lower++) begin
-        rank = rank + {2'd0, lane_ready[lower]};
-      end
-      cold_type[lane] = rank[1:0];
-      cold_lane[lane] = lane_ready[lane] && !rank[2];
-      if (cold_fill_q && cold_lane[lane]) begin
-        cold_issued_late[rank[1:0]] = 1'b1;
-      end
+      cold_type[lane] = lane[1:0];
+      cold_lane[lane] = lane < 4;
     end
-    cold_all = cold_issued_q | cold_issued_late;
     for (int key = 0; key < 2; key++) begin
-      cold_count[key] = {cold_all[2 + key], cold_all[key] && !cold_all[2 + key]};
+      cold_count[key] = {cold_issued_q[2 + key], cold_issued_q[key] && !cold_issued_q[2 + key]};
     end
   end
 
@@ -428,7 +413,7 @@ module wme_lane_pool #(
   end
 
   assign cold_fill = cold_fill_q;
-  assign cold_allocate = {cold_all[3], cold_all[1], cold_all[2], cold_all[0]};
+  assign cold_allocate = {cold_issued_q[3], cold_issued_q[1], cold_issued_q[2], cold_issued_q[0]};
   assign cold_seq = stage2_seq;
 
   // ----------------------------------------------------------------------
@@ -827,14 +812,14 @@ module wme_lane_pool #(
       lane_abort[lane] = (cold_start && !lane_ready[lane])
                        || (decide_warm && refresh_busy_q && refresh_lane_q[lane] && !lane_ready[lane]);
       lane_start[lane] = job_start[lane] || (refresh_started && refresh_lane[lane])
-                       || (cold_start && cold_lane[lane]) || (cold_fill_q && cold_lane[lane]);
+                       || (cold_start && cold_lane[lane]);
       // The incremented RAM counter enters at the last mux level, since it
       // is the latest input of the lane.
-      if ((cold_steer || cold_fill_q) && cold_type[lane][1]) begin
+      if (cold_steer && cold_type[lane][1]) begin
         lane_key[lane] = ram_key[cold_type[lane][0]];
         lane_counter[lane] = ram_counter_plus1[cold_type[lane][0]];
         lane_tag_in[lane] = {1'b0, cold_type[lane][0], 6'd1};
-      end else if (cold_steer || cold_fill_q) begin
+      end else if (cold_steer) begin
         lane_key[lane] = ram_key[cold_type[lane][0]];
         lane_counter[lane] = ram_counter[cold_type[lane][0]];
         lane_tag_in[lane] = {1'b0, cold_type[lane][0], 6'd0};
