@@ -421,11 +421,13 @@ signoff-early-top: macro-views
 .PHONY: signoff project-checks
 
 # The partition's views and sign-off run beside the top's flow, and the
-# top's sign-off beside the project's layout checks and the top's views:
-# each branch writes only its own folders, so the results are those of the
-# branches run one after the other. Flat timing reads the netlists and
-# parasitics that both sign-off runs write, so it runs after them. Threads:
-# the flow's NUM_CORES plus SIGNOFF_JOBS at most, and one for each view
+# project's layout checks beside the top's views: each branch writes only
+# its own folders, so the results are those of the branches run one after
+# the other. The top's sign-off runs alone after them, because its rtl
+# check has failed on a loaded machine and passed alone on the same
+# database (runs/clean_signoff.rst). Flat timing reads the netlists and
+# parasitics that both sign-off runs write, so it runs last. Threads: the
+# flow's NUM_CORES plus SIGNOFF_JOBS at most, and one for each view
 # session.
 .PHONY: signoff-top-flow signoff-edit signoff-top views-top layout-checks
 signoff:
@@ -434,7 +436,8 @@ signoff:
 	$(MAKE) --no-print-directory macro-views
 	$(MAKE) --no-print-directory -j2 signoff-top-flow signoff-edit
 	status=0; \
-	$(MAKE) --no-print-directory -j3 -k signoff-top layout-checks views-top || status=1; \
+	$(MAKE) --no-print-directory -j2 -k layout-checks views-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status
 

@@ -4,17 +4,11 @@
 # ------------------------------------------------------------------------
 include = ["signoff/babol_wme.limits.toml", "signoff/babol_wme.sources.toml"]
 design  = "design.json"
-# Every tool's time-out is multiplied by this. The RTL's first reading
-# (Yosys's read_verilog) stops on its assignment patterns, so the check
-# proves on its second (read_slang). In both full runs of e0f79ff
-# (patience 4) and in the clean run of 6d9a1be (patience 12, 3,378 s)
-# the check went on to a third reading (read_slang with optimisation),
-# where 21 registers have no partner, and failed; the sixth tree's full
-# run passed at patience 12 (2,114 s). Beside drc alone, e0f79ff's
-# database passed at patience 4 in 1,259 s on many ABC calls at conflict
-# limit 100, and 6d9a1be's at patience 40 in 439 s on one call at limit
-# 3,000 (runs/clean_signoff.rst, the rtl check under load).
-patience = 40
+# Every tool's time-out is multiplied by this. The rtl check proves on
+# its second reading of the RTL (read_slang) when it has the time, and
+# otherwise goes on to a third, optimised reading in which 21 merged
+# registers have no partner (runs/clean_signoff.rst).
+patience = 100
 
 [files]
 # The netlist after scan enables are connected (flow/scripts/scan_insert.tcl)
