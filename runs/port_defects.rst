@@ -166,5 +166,7 @@ database and configuration it proved every point on its second
 reading. The record check failed because this layout's wire is 11 %
 shorter than the recorded run's and its constraints except 6 fewer
 endpoints. A second sign-off run of the same databases with
-``--record``, which renews runs/signoff.csv, had not ended when this
-was written.
+``--record`` (``-j 4``) renewed
+runs/signoff.csv and failed on rtl alone, after 3,536 s with the same
+537 registers, 6 ``hrdata`` outputs and 2 macro inputs; the other 28
+checks passed and record was not compared.
