@@ -1225,6 +1225,10 @@ def build_chain(contract):
 
     # A warm start in the cycle in which a refresh ends
     warm_start_refresh(program, (20, 0, 39))
+    program.note(13)
+
+    # A cold start with both lanes busy after a context change
+    cold_start_busy_lanes(program, (26, 23))
 
     program.end()
     return program
@@ -2871,12 +2875,13 @@ def refresh_after_run(program, contexts):
 
 
 # A warm start swept across the end of a head refresh of another context.
-# The refreshes owed by the first two cold samples run once the third
-# sample's blocks leave a lane free, lowest context first, and the
-# successor's idle gap moves its start over the first context's local
-# refresh.
+# Each context change has the contract's 16 idle cycles, so the second and
+# third samples start cold while both lanes still run block 0 for a
+# successor of the sample before. The refreshes owed by the first two cold
+# samples run once the third sample's blocks leave a lane free, lowest
+# context first, and the successor's idle gap moves its start over the
+# first context's local refresh.
 WARM_SWEEP = range(20, 44)
-WARM_CHANGE_GAP = 20
 WARM_LONG = 40
 WARM_LONG_RATE = 500
 WARM_SUCCESSOR = 160
@@ -2912,7 +2917,8 @@ def warm_start_refresh(program, contexts):
         plan = []
         sample, _ = program.sample(first, random_beats(program, 12), gap=24, must_process=True)
         plan.append((sample, [short + (True,)]))
-        sample, _ = program.sample(second, random_beats(program, 12), gap=WARM_CHANGE_GAP, must_process=True)
+        sample, _ = program.sample(second, random_beats(program, 12), gap=schedule.CONTEXT_GAP,
+                                   must_process=True)
         plan.append((sample, [short + (True,)]))
         program.rate = WARM_LONG_RATE
         sample, _ = program.sample(third, random_beats(program, WARM_LONG), gap=schedule.CONTEXT_GAP,
@@ -2941,6 +2947,71 @@ def warm_start_refresh(program, contexts):
     if not coincident:
         raise ValueError(f"{program.name}: no warm start of the sweep meets the end of the refresh")
     program.settled_status(first)
+
+
+# A cold start after a context change with the contract's 16 idle cycles.
+# Block 0 of both keys for a successor of the short first sample still
+# runs on both lanes, and the cold start aborts it.
+BUSY_FIRST_LENGTHS = (12, 20)
+BUSY_LEADS = (6, 7)
+BUSY_LENGTHS = range(12, 48)
+
+
+def cold_start_busy_lanes(program, contexts):
+    """A short processed sample of the first context, then after exactly
+    16 idle cycles a sample of the second, for each length and lead of the
+    sweep. The second sample's cold start aborts every lane and issues its
+    blocks on them in the same cycle, so every beat of it is processed
+    (specification, sections 4.3 and 4.5). Both contexts must be unused so
+    far."""
+    first, second = contexts
+    lead = CONTRACT_LEAD[program.contract.lanes]
+    lanes = program.contract.lanes
+    program.arm(first, iv16=False, poll=False)
+    program.arm(second, iv16=True, poll=False)
+    for first_length in BUSY_FIRST_LENGTHS:
+        for second_lead in BUSY_LEADS:
+            for length in BUSY_LENGTHS:
+                for context in contexts:
+                    program.poll_heads(context)
+                first_map = (lead, 2 * first_length - lead)
+                second_map = (second_lead, 2 * length - second_lead)
+                program.write_map(first, program.engine.contexts[first].parity, [first_map])
+                program.write_map(second, program.engine.contexts[second].parity, [second_map])
+                program.release(program.hold())
+                plan = []
+                sample, _ = program.sample(first, random_beats(program, first_length), gap=24,
+                                           must_process=True)
+                plan.append((sample, [first_map + (True,)]))
+                sample, _ = program.sample(second, random_beats(program, length), gap=schedule.CONTEXT_GAP,
+                                           must_process=True)
+                plan.append((sample, [second_map + (True,)]))
+                program.drain()
+
+                # the lane model aborts both lanes at the cold start and serves every beat
+                pool = lane_pool(program, plan, contexts, trace=True)
+                for modelled in pool.samples:
+                    if modelled.kind != schedule.COLD or modelled.missed:
+                        raise ValueError(f"{program.name}: sample {modelled.sequence} is {modelled.kind} "
+                                         f"with beats {schedule.ranges(sorted(modelled.missed))} missed "
+                                         f"in the lane model")
+                start = program.samples[sample]["first"] + 1
+                aborted = [line for line in pool.trace
+                           if int(line.split()[0]) == start and " abort " in line]
+                if len(aborted) != lanes:
+                    raise ValueError(f"{program.name}: the cold start of sample {sample} aborts "
+                                     f"{len(aborted)} of {lanes} lanes in the lane model")
+    for context in contexts:
+        program.settled_status(context)
+        program.check_context(context, program.engine.contexts[context].unprocessed_count << 4, 0xFF0)
+
+
+def build_cold_start_busy_lanes(contract):
+    program = Program("cold_start_busy_lanes", contract, 15, 200000)
+    program.preamble(edits=False)
+    cold_start_busy_lanes(program, (26, 23))
+    program.end()
+    return program
 
 
 def build_contexts_in_turn(contract):
@@ -3052,6 +3123,7 @@ PARTS = {
     "refresh_beside_stream": build_refresh_beside_stream,
     "warm_start_refresh": build_warm_start_refresh,
     "refresh_after_run": build_refresh_after_run,
+    "cold_start_busy_lanes": build_cold_start_busy_lanes,
 }
 
 
