@@ -689,7 +689,10 @@ for { set round 0 } { $round <= $::env(CLOCK_ROUTE_ROUNDS) } { incr round } {
   global_connect
   place_only $block $::new_cells
   global_route -end_incremental -allow_congestion
-  if { $moves == 0 } {
+
+  # The first round moves late sinks only, so a still first round must not
+  # end the balance before the early subtrees are delayed.
+  if { $moves == 0 && $round > 0 } {
     set round [expr { $::env(CLOCK_ROUTE_ROUNDS) - 1 }]
   }
 }
