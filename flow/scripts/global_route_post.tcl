@@ -357,6 +357,9 @@ proc place_only { block names } {
 # get one: a register moved behind a repeater of a leaf net stayed in the
 # late tail that the rounds cannot pull in (trial 14, 97.0 ps of clk
 # skew), and nets that feed a macro or the partition keep their feed.
+# Far loads on both sides of the driver, along the longer side of their
+# box, get a repeater each: one repeater between them left an hclk leaf
+# net 150 um wide, with 64.2 ps of slew at its loads (06ba132).
 proc repeat_slow_nets { block } {
   set limit $::env(CLOCK_ROUTE_SLEW)
   set reach [expr { $::env(CLOCK_ROUTE_REPEAT) * $::dbu }]
@@ -386,36 +389,62 @@ proc repeat_slow_nets { block } {
     }
     lassign [$driver getAvgXY] found dx dy
     set far {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [input_loads $net] {
       lassign [$iterm getAvgXY] found x y
       if { abs($x - $dx) + abs($y - $dy) > $reach } {
         lappend far $iterm
-        incr sum_x $x
-        incr sum_y $y
       }
     }
     if { [llength $far] == 0 } {
       continue
     }
-    set x [expr { ($dx + $sum_x / [llength $far]) / 2 }]
-    set y [expr { ($dy + $sum_y / [llength $far]) / 2 }]
-    set buffer [odb::dbInst_create $block $master clkbuf_route_repeat_$::route_repeat_index]
-    lappend ::new_cells [$buffer getName]
-    set output [odb::dbNet_create $block clknet_route_repeat_$::route_repeat_index]
-    incr ::route_repeat_index
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+
+    # Far loads by side of the driver
+    set xs {}
+    set ys {}
     foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "global_route_post: [$net getName] at [format %.1f $worst] ps, [llength $far] loads behind      [$buffer getName] at ([format %.1f [expr { $x / double($::dbu) }]], [format %.1f [expr { $y / double($::dbu) }]])"
-    incr count
+    set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    set sides [dict create]
+    foreach iterm $far x $xs y $ys {
+      if { $width >= $height } {
+        set side [expr { $x < $dx }]
+      } else {
+        set side [expr { $y < $dy }]
+      }
+      dict lappend sides $side [list $iterm $x $y]
+    }
+
+    dict for { side loads } $sides {
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr { ($dx + $sum_x / [llength $loads]) / 2 }]
+      set y [expr { ($dy + $sum_y / [llength $loads]) / 2 }]
+      set buffer [odb::dbInst_create $block $master clkbuf_route_repeat_$::route_repeat_index]
+      lappend ::new_cells [$buffer getName]
+      set output [odb::dbNet_create $block clknet_route_repeat_$::route_repeat_index]
+      incr ::route_repeat_index
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "global_route_post: [$net getName] at [format %.1f $worst] ps, [llength $loads] loads behind      [$buffer getName] at ([format %.1f [expr { $x / double($::dbu) }]], [format %.1f [expr { $y / double($::dbu) }]])"
+      incr count
+    }
   }
   return $count
 }
