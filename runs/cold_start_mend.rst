@@ -53,3 +53,43 @@ RTL            Result                                                       Fail
 
 The other eleven runs' vectors are unchanged. The chain run grew from
 47,356 to 83,421 cycles; the bench's twelve runs simulate in 8.8 s.
+
+3. Layout
+---------
+
+``make signoff`` was started at 06ba132 at 14:28 UTC on 2026-12-30 from
+a fresh checkout (8 threads for the flow, 4 for each sign-off run). The
+partition's flow ran again from the new file dates, gave the same
+databases and passed its sign-off (28 checks). The top was redone from
+synthesis. Its global route was judged with ``make clock-report
+CLOCK_SPEF=global_route`` before detailed routing went on, and it was
+restarted at global route twice, each time for a fault of the global
+route stage's own clock script found in its log:
+
+=========  ============================================  =========================
+Commit     Global route (SS, route guide wires)          Cause and fix
+=========  ============================================  =========================
+06ba132    clk 425.7 to 485.2 ps (59.5 ps), 5 tree       the balance rounds ended
+           pins over 60 ps                               after a round 0 without a
+                                                         move, before any early
+                                                         subtree was delayed; a
+                                                         still first round no
+                                                         longer ends them (91e70c7)
+91e70c7    clk 437.9 to 485.2 ps (47.3 ps), 5 tree       one repeater between far
+           pins over 60 ps (64.2 ps, one hclk leaf       loads on both sides of
+           net 150 um wide)                              the driver; each side now
+                                                         gets its own (3ae00d1)
+3ae00d1    clk 47.3 ps, hclk 32.9 ps, worst tree pin     none; detailed routing
+           57.1 ps, clock report PASS                    went on
+=========  ============================================  =========================
+
+The log of 06ba132's stage showed the rounds stopping at once::
+
+    global_route_post: round 0: clk 7321 registers 425.7 to 485.2 ps (59.5), target 471.3; ...
+    global_route_post: round 0: 0 moves
+    global_route_post: round 8: clk 7321 registers 425.7 to 485.2 ps (59.5), target 471.3; ...
+
+The global route of 023e094 stopped the same way (48.4 ps), so its
+tree was never balanced at this stage either. Setup stayed at +30.42 ps
+and hold at +14.76 to +15.01 ps at the stage's end in all three, with no
+overflow.

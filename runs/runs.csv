@@ -41,3 +41,6 @@ facing-grt,uncommitted,babol_wme,5_1_grt,0.028,0.000,0.014,0,n/a,n/a,n/a,"key ma
 mends-023e094-grt,023e094,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"make signoff of 023e094 (RTL mends of the head refresh pick, warm-start abort and CLK_READY; floorplan of d32ce9d) at 8 threads, started 20:21 UTC from a build folder holding only the partition: global route ended 21:37 with setup +30.11 ps, hold +15.16 ps, no overflow; make clock-report CLOCK_SPEF=global_route func_on: clk skew 48.4 ps SS and 39.6 ps FF, hclk 36.2 and 30.3 ps, 2 tree pins over 60 ps at SS (worst 69.1 ps at clkbuf_route_repeat_5/A, a repeater that global_route_post put on a lane pool load_clk net), 0 at FF; detailed routing from about 21:38: 35,522 violations after iteration 0, 5,526 after 1, 4,278 after 2, iteration 3 running at 00:04 (peak 26.5 GB at 8 threads), stopped with the session"
 mends-023e094-route,023e094,babol_wme,5_2_route,0.014,0.000,0.005,0,0,n/a,n/a,"make signoff of 023e094 resumed at 00:44 UTC on 2026-12-30 in the same build folder, from the stored global route (row mends-023e094-grt), 8 threads: detailed routing 35,522, 5,526, 4,278, 158, 6 and 0 violations after iterations 0 to 5, 2 h 28 min in the router (route stage 2 h 37 min, peak 29.4 GB); make eco's threshold round read setup +14.17 ps, hold +5.32 ps and no register clock pin over 60 ps with the flow's extraction, and made 0 swaps; eco-skew 0 swaps; eco-slack: worst clock pin slew 41.33 ps, 0 pins over their slew limit; no repair round; runs/port_defects.rst section 4"
 mends-023e094-final,023e094,babol_wme,6_final,0.014,0.000,0.005,0,0,10313,83178,"final databases of the same make signoff (4 h 14 min wall clock from the resume): wme_edit SIGNOFF PASS (28 checks); babol_wme first sign-off run FAIL on rtl (3,748 s, 537 registers, 6 hrdata outputs, 2 macro inputs through 21 registers without partner in the optimised reading) and record (wire 545,602 um against 614,699 recorded, excepted endpoints 27,514 against 27,520), 28 passed: setup +14.2 ps SS, hold +5.3 ps FF, power 43.66 mW, IR 1.99 % (13.95 mV), drc 0; signoff run --only rtl on the same database and configuration (own --out): PASS in 176 s; make clock-report PASS at both levels (top clk 44.9 ps SS / 31.4 ps FF, hclk 31.2 / 25.3 ps, worst tree pin 55.6 ps SS); flat timing, scan flush (20 chains, 8,230 flops), reset, power cycle, clamp, SLVT share, floorplan checks and views PASS; runs/port_defects.rst section 4"
+cold-06ba132-grt,06ba132,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"make signoff of 06ba132 (cold start on busy lanes mended) at 8 threads from 14:28 UTC on 2026-12-30, the partition's flow rerun unchanged and SIGNOFF PASS (28 checks): global route ended 15:41 with setup +30.42 ps, hold +15.01 ps, no overflow; the balance rounds stopped after round 0 without a move, so no early subtree was delayed; make clock-report CLOCK_SPEF=global_route func_on: clk skew 59.5 ps SS and 50.2 ps FF (earliest the gated next_clk and write_clk subtrees at 425.7 ps, latest 4 leaves behind a repeater at 485.2 ps), 5 tree pins over 60 ps (64.2 ps at clkbuf_split_0_2/A); detailed routing stopped after 30 minutes; runs/cold_start_mend.rst section 3"
+cold-91e70c7-grt,91e70c7,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"the same make signoff restarted at global route with the balance rounds past a still round 0: rounds 1 and 2 added 23 delay buffers and removed 12, clk 437.9 to 485.2 ps (47.3 ps SS, 45.6 ps FF); hold +14.76 ps; still 5 tree pins over 60 ps on one hclk leaf net whose single repeater drove loads 150 um apart; stopped in detailed routing; runs/cold_start_mend.rst section 3"
+cold-3ae00d1-grt,3ae00d1,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"the same make signoff restarted at global route with a repeater for each side of a slow clock net's far loads (9 repeaters): setup +30.42 ps, hold +14.76 ps, no overflow; make clock-report CLOCK_SPEF=global_route func_on PASS: clk skew 47.3 ps SS and 45.6 ps FF, hclk 32.9 and 28.7 ps, worst tree pin 57.1 ps at SS, 0 over 60 ps; detailed routing from 16:45; runs/cold_start_mend.rst section 3"
