@@ -93,3 +93,47 @@ The global route of 023e094 stopped the same way (48.4 ps), so its
 tree was never balanced at this stage either. Setup stayed at +30.42 ps
 and hold at +14.76 to +15.01 ps at the stage's end in all three, with no
 overflow.
+
+4. Routing and ECO
+------------------
+
+Detailed routing of 3ae00d1's global route ended with no violation
+after 7 iterations (33,926, 5,513, 4,510, 166, 1, 1 and 0), 2 h 12 min
+in the router, 28.2 GB peak. ``make eco`` then read, with the flow's
+extraction:
+
+==============================  ==============================================
+Step                            Result
+==============================  ==============================================
+threshold round (eco_vt.tcl)    setup +20.17 ps, hold +9.90 ps, no register
+                                clock pin over 60 ps; 0 swaps
+eco-skew                        0 swaps
+eco-slack                       worst register clock pin 34.11 ps; 2 data
+                                pins over their slew limit (worst slack
+                                -19.22 ps)
+repair round 1                  started at 19:23 UTC because of the 2 pins;
+                                not ended when this was written
+==============================  ==============================================
+
+``make clock-report`` on a copy of the routed final database, before
+the repair round (runs/reports/babol_wme_cold_route_clock.txt), misses
+the clk budget of the Babol-WME Specification, section 8.1, at SS:
+
+================  ===========  ===========  =========================
+Clock, corner     Skew         Budget       Worst tree pin
+================  ===========  ===========  =========================
+clk, SS           51.4 ps      50 ps        53.7 ps (limit 60 ps)
+clk, FF           37.4 ps      50 ps        44.1 ps
+hclk, SS / FF     32.6 / 28.5  50 ps        within limit
+================  ===========  ===========  =========================
+
+At global route the same tree measured 47.3 ps. With the routed wires
+the latest registers are those of three ``write_clk`` leaves of the lane
+pool's key write data (465.5 to 466.7 ps) and of the ``stream_clk``
+subtrees (463 to 465 ps), and the earliest those of plain ``clk_regs``
+leaves (415.3 ps). Two of the late ``write_clk`` leaves carry a delay
+buffer that the global route balance added in round 1 on top of one
+from the tree stage, and they already stood 7.7 ps past the balance's
+target at global route (480.9 against 473.2 ps). Not done: a repair of
+this that keeps the routed wires, such as a threshold swap of those
+delay buffers, and a clock report after the repair round.

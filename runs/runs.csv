@@ -44,3 +44,4 @@ mends-023e094-final,023e094,babol_wme,6_final,0.014,0.000,0.005,0,0,10313,83178,
 cold-06ba132-grt,06ba132,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"make signoff of 06ba132 (cold start on busy lanes mended) at 8 threads from 14:28 UTC on 2026-12-30, the partition's flow rerun unchanged and SIGNOFF PASS (28 checks): global route ended 15:41 with setup +30.42 ps, hold +15.01 ps, no overflow; the balance rounds stopped after round 0 without a move, so no early subtree was delayed; make clock-report CLOCK_SPEF=global_route func_on: clk skew 59.5 ps SS and 50.2 ps FF (earliest the gated next_clk and write_clk subtrees at 425.7 ps, latest 4 leaves behind a repeater at 485.2 ps), 5 tree pins over 60 ps (64.2 ps at clkbuf_split_0_2/A); detailed routing stopped after 30 minutes; runs/cold_start_mend.rst section 3"
 cold-91e70c7-grt,91e70c7,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"the same make signoff restarted at global route with the balance rounds past a still round 0: rounds 1 and 2 added 23 delay buffers and removed 12, clk 437.9 to 485.2 ps (47.3 ps SS, 45.6 ps FF); hold +14.76 ps; still 5 tree pins over 60 ps on one hclk leaf net whose single repeater drove loads 150 um apart; stopped in detailed routing; runs/cold_start_mend.rst section 3"
 cold-3ae00d1-grt,3ae00d1,babol_wme,5_1_grt,0.030,0.000,0.015,0,n/a,n/a,n/a,"the same make signoff restarted at global route with a repeater for each side of a slow clock net's far loads (9 repeaters): setup +30.42 ps, hold +14.76 ps, no overflow; make clock-report CLOCK_SPEF=global_route func_on PASS: clk skew 47.3 ps SS and 45.6 ps FF, hclk 32.9 and 28.7 ps, worst tree pin 57.1 ps at SS, 0 over 60 ps; detailed routing from 16:45; runs/cold_start_mend.rst section 3"
+cold-3ae00d1-route,3ae00d1,babol_wme,5_2_route,0.020,0.000,0.010,0,0,n/a,n/a,"detailed routing of the global route of row cold-3ae00d1-grt, 8 threads: 33,926, 5,513, 4,510, 166, 1, 1 and 0 violations after iterations 0 to 6, 2 h 12 min in the router, 2 h 20 min for the stage, peak 28.2 GB; make eco's threshold round read setup +20.17 ps and hold +9.90 ps (flow extraction), 0 swaps; eco-skew 0 swaps; eco-slack: worst register clock pin 34.11 ps, 2 data pins over their slew limit (worst slack -19.22 ps), so repair round 1 started at 19:23; make clock-report func_on on the routed final database before the repair round: clk skew 51.4 ps SS (415.3 to 466.7 ps, budget 50) and 37.4 ps FF, hclk 32.6 and 28.5 ps, worst tree pin 53.7 ps; runs/cold_start_mend.rst section 4"
