@@ -14,35 +14,35 @@ the integration notes in `doc/integration.rst`.
 
 ## Present result
 
-The RTL of 023e094 (head refresh pick, warm-start abort and CLK_READY
-mended; runs/port_defects.rst) with the key RAM floorplan of d32ce9d
-(runs/key_floorplan.rst) was laid out once by `make signoff`, which
-started at 023e094 and resumed in the same build folder after a stop in
-detailed routing (runs/port_defects.rst, section 4; rows
-mends-023e094-grt, mends-023e094-route and mends-023e094-final of
-runs/runs.csv). Its ECO made no swap and needed no repair round, so the
-final database keeps the routed database's cells and wires.
+The RTL at this commit has the cold start on busy lanes mended (06ba132,
+runs/cold_start_mend.rst) on top of the head refresh, warm-start abort
+and CLK_READY mends of 023e094 (runs/port_defects.rst). No layout of it
+is signed off yet. Its `make signoff`, started at 06ba132 and restarted
+at global route after two fixes of the global route stage's clock
+script (91e70c7, 3ae00d1), has reached this point (rows cold-06ba132-grt
+to cold-3ae00d1-route of runs/runs.csv):
 
-- `wme_edit`: SIGNOFF PASS, 28 checks (its RTL, flow and views are
-  unchanged by the mends).
-- `babol_wme`: the sign-off run inside `make signoff` gave SIGNOFF FAIL
-  on two checks, 28 passing. **rtl** failed after 3,748 s with the
-  signature of the earlier full runs (next section); the same command
-  with `--only rtl` on the same database passed in 176 s. **record**
-  failed because this layout's figures moved (wire 545,602 um against
-  614,699 recorded).
-  A second sign-off run of the same databases with `--record`, which
-  renews runs/signoff.csv, had not ended when this was written.
+- `wme_edit`: SIGNOFF PASS, 28 checks (its RTL and flow are unchanged).
+- `babol_wme`: routed with no violation; the ECO's threshold round read
+  setup +20.17 ps and hold +9.90 ps with the flow's extraction and made
+  no swap. Two data pins over their slew limit started the ECO's repair
+  round, which had not ended when this was written. The top's sign-off,
+  the project's checks and the views of this layout have not run.
+- `make clock-report` on the routed database before the repair round:
+  clk skew 51.4 ps at SS against the budget of 50 ps (37.4 ps at FF),
+  hclk 32.6 ps, worst tree pin 53.7 ps.
 
-Release 1.0 (commit 4f094b7, RTL frozen at 380a4d8) was signed off at
-both levels with `--release`; its records are runs/signoff_first.rst and
-runs/third_closure.rst. Its RTL has the port defects mended since, so
-none of its figures is given here.
+The table below and the picture give the figures of the last complete
+result, the `make signoff` of 023e094, whose layout lacks the cold start
+mend. Release 1.0 (commit 4f094b7, RTL frozen at 380a4d8) was signed off
+at both levels with `--release`; its records are
+runs/signoff_first.rst and runs/third_closure.rst, and its RTL has the
+port defects mended since.
 
 ## Targets and measured figures
 
-Figures from the final databases of the make signoff of 023e094: the
-sign-off runs (build/signoff/NAME, summary lines in
+Figures from the final databases of the make signoff of 023e094, which
+lacks the cold start mend: the sign-off runs (build/signoff/NAME, summary lines in
 runs/reports/babol_wme_mends_signoff.txt) and the project's own checks
 in the same `make signoff`.
 
@@ -70,35 +70,32 @@ OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 ## Status
 
-Met by this result and not before: the top's clock budgets of section
-8.1. The facing key RAM walls took the lane pool's tree nets out of the
-key RAM's pin channel, where the router had detoured them
-(runs/key_floorplan.rst), and every routed top before missed the clk
-skew budget at SS.
+The present RTL is not signed off. Open or weak:
 
-Open or weak:
-
+- The layout of the present RTL: its ECO repair round, the top's
+  sign-off, the project's checks and the views have not run, and its
+  routed tree misses the clk skew budget of section 8.1 at SS by 1.4 ps
+  (runs/cold_start_mend.rst, section 4).
 - The top's rtl check varies between runs on the same kind of database:
-  inside a full sign-off run it goes on to a third reading of the RTL,
-  in which 21 registers (`passed_context` and 16 more) have no partner,
-  and fails through them; alone it proves every point on its second
-  reading (176 s here). The cause was not found from outside the
-  command.
-- `signoff/pending`, cold_after_change_short: a 12-beat cold sample with
-  6 clear bytes, 16 idle cycles after another context's processed
-  sample at 705 beats per 1,000 cycles, passes its beat 11 as received,
-  against the source contract of specification section 4.5. Not mended.
-- Detailed routing took 2 h 28 min here (iterations of 35 to 49 minutes
-  at the start) against about 80 minutes for the old key RAM
-  arrangement; the cause was not found. The whole `make signoff` took
-  4 h 14 min from the stored global route.
-- The ECO's repair round (flow/scripts/eco_repair.tcl) was not needed
-  and did not run on this layout; it stays in `make eco` for a layout
-  whose figures miss. Since a2194e5 it keeps unchanged nets' wires, and
-  its router time since then has not been measured.
+  inside a full sign-off run it has gone on to a third reading of the
+  RTL, in which 21 registers (`passed_context` and 16 more) have no
+  partner, and failed through them; alone it proves every point on its
+  second reading (176 s on 023e094's layout). `make signoff` now runs
+  the top's sign-off alone after the other checks, with patience 100;
+  whether that is enough has not been shown.
+- Two mutants of the top's draw survive the bench. One (the reset of
+  `ended_q` in `wme_ksbuf`) only releases keystream slots that other
+  terms already release, as read from the RTL and traced in all twelve
+  runs and 79 further programs. The other (`plan_next_q` of lane 1 in
+  the lane pool's `planned_stream`) delayed a next sample's block 0 by
+  two cycles in 9 places of those programs and changed no output; it is
+  not proved equivalent.
+- Detailed routing took 2 h 12 min on this layout and 2 h 28 min on
+  023e094's, against about 80 minutes for the old key RAM arrangement;
+  the cause was not found.
 
 The project's own checks, which the sign-off command does not make, on
-the final databases of this run:
+the final databases of 023e094's layout:
 
 | Check | Command | Result on the final databases |
 |---|---|---|
@@ -148,7 +145,7 @@ global placement is most of what remains.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top (the top's synthesis beside the partition's flow, on the kept pin stub), the CI checks, `signoff run --early` on both levels, and the bad-input tests of the floorplan check and the stub check |
-| `make signoff` | every level from a clean checkout to GDS, the top's ECO (a threshold round, and repair rounds where its figures miss), the hand-off views, both sign-off runs and the project's checks; the partition's views and sign-off run beside the top's flow, and the top's sign-off beside the checks and the top's views (at most 13 threads); it takes hours |
+| `make signoff` | every level from a clean checkout to GDS, the top's ECO (a threshold round, and repair rounds where its figures miss), the hand-off views, both sign-off runs and the project's checks; the partition's views and sign-off run beside the top's flow, the project's layout checks beside the top's views, and the top's sign-off alone after them (at most 12 threads); it takes hours |
 | `make finish LEVEL=wme_edit` | one level to GDS (`make cts`, `global-route`, `route` stop earlier) |
 | `make eco` | the routed top's ECO, part of `make signoff`: `make eco-vt-routed` and `make eco-skew VARIANT=final`, then, while setup or hold is below zero, a register clock pin is over `ECO_CLOCK_SLEW` at SS or any pin is over its slew limit, up to `ECO_REPAIR_ROUNDS` (2) rounds of `make eco-repair` (the first from the routed database, a later one with `ECO_FROM=final`), `make eco-vt`, `make eco-skew VARIANT=final` and `make eco-slack VARIANT=final` |
 | `make eco-vt-routed` | the threshold round on the routed database itself, into build/flow/babol_wme-final |
