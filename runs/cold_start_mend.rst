@@ -112,7 +112,11 @@ eco-slack                       worst register clock pin 34.11 ps; 2 data
                                 pins over their slew limit (worst slack
                                 -19.22 ps)
 repair round 1                  started at 19:23 UTC because of the 2 pins;
-                                not ended when this was written
+                                its router stopped on DRT-1231 (no access
+                                point for u_ingress/stage4_seq[2]$_DFF_P_/SE)
+                                and eco_repair.tcl failed: it found no pin
+                                by the name in the log, which escapes the
+                                brackets; make signoff ended with it
 ==============================  ==============================================
 
 ``make clock-report`` on a copy of the routed final database, before
@@ -134,6 +138,6 @@ subtrees (463 to 465 ps), and the earliest those of plain ``clk_regs``
 leaves (415.3 ps). Two of the late ``write_clk`` leaves carry a delay
 buffer that the global route balance added in round 1 on top of one
 from the tree stage, and they already stood 7.7 ps past the balance's
-target at global route (480.9 against 473.2 ps). Not done: a repair of
-this that keeps the routed wires, such as a threshold swap of those
+target at global route (480.9 against 473.2 ps). Not done: a fix of the
+repair round's pin lookup, a repair of this that keeps the routed wires, such as a threshold swap of those
 delay buffers, and a clock report after the repair round.

@@ -26,8 +26,11 @@ to cold-3ae00d1-route of runs/runs.csv):
 - `babol_wme`: routed with no violation; the ECO's threshold round read
   setup +20.17 ps and hold +9.90 ps with the flow's extraction and made
   no swap. Two data pins over their slew limit started the ECO's repair
-  round, which had not ended when this was written. The top's sign-off,
-  the project's checks and the views of this layout have not run.
+  round, whose router stopped on DRT-1231 (no access point for
+  `u_ingress/stage4_seq[2]$_DFF_P_/SE`); flow/scripts/eco_repair.tcl did
+  not find the pin that the log names, whose name has escaped brackets,
+  and failed, so `make signoff` ended there. The top's sign-off, the
+  project's checks and the views of this layout have not run.
 - `make clock-report` on the routed database before the repair round:
   clk skew 51.4 ps at SS against the budget of 50 ps (37.4 ps at FF),
   hclk 32.6 ps, worst tree pin 53.7 ps.
@@ -72,8 +75,8 @@ OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 The present RTL is not signed off. Open or weak:
 
-- The layout of the present RTL: its ECO repair round, the top's
-  sign-off, the project's checks and the views have not run, and its
+- The layout of the present RTL: its ECO repair round failed (above),
+  and the top's sign-off, the project's checks and the views have not run, and its
   routed tree misses the clk skew budget of section 8.1 at SS by 1.4 ps
   (runs/cold_start_mend.rst, section 4).
 - The top's rtl check varies between runs on the same kind of database:
