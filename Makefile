@@ -91,9 +91,10 @@ ECO_RESULTS   = $(CURDIR)/build/flow/babol_wme-eco/results
 FINAL_RESULTS = $(CURDIR)/build/flow/babol_wme-final/results
 ECO_REPAIR_ROUNDS = 2
 
-.PHONY: eco eco-slack eco-skew eco-repair eco-repair-steps eco-repair-run eco-vt eco-vt-routed eco-vt-swaps eco-finish
+.PHONY: eco eco-slack eco-balance eco-skew eco-repair eco-repair-steps eco-repair-run eco-vt eco-vt-routed eco-vt-swaps eco-finish
 eco:
 	$(MAKE) --no-print-directory eco-vt-routed
+	$(MAKE) --no-print-directory eco-balance VARIANT=final
 	$(MAKE) --no-print-directory eco-skew VARIANT=final
 	$(MAKE) --no-print-directory eco-slack VARIANT=final
 	@round=0; \
@@ -112,6 +113,7 @@ eco:
 	  from=""; if [ $$round -gt 1 ]; then from=final; fi; \
 	  $(MAKE) --no-print-directory eco-repair ECO_FROM=$$from || exit 1; \
 	  $(MAKE) --no-print-directory eco-vt || exit 1; \
+	  $(MAKE) --no-print-directory eco-balance VARIANT=final || exit 1; \
 	  $(MAKE) --no-print-directory eco-skew VARIANT=final || exit 1; \
 	  $(MAKE) --no-print-directory eco-slack VARIANT=final || exit 1; \
 	done
@@ -131,6 +133,17 @@ eco-skew:
 	$(call run,babol_wme,eco_skew) ECO_RESULTS=$(FINAL_RESULTS)
 	if [ -s $(FINAL_RESULTS)/skew.txt ]; then \
 	  $(call run,babol_wme,eco_apply) ECO_RESULTS=$(FINAL_RESULTS) ECO_LIST=skew && \
+	  $(MAKE) --no-print-directory eco-finish VARIANT=final; \
+	fi
+
+# Register clock skew narrowed, and data pins over their slew limit
+# mended, by flavor swaps of the cells that drive them
+# (flow/scripts/eco_balance.tcl), on the final database; the final report
+# is written again where a swap was kept. Call with VARIANT=final.
+eco-balance:
+	$(call run,babol_wme,eco_balance) ECO_RESULTS=$(FINAL_RESULTS)
+	if [ -s $(FINAL_RESULTS)/balance.txt ]; then \
+	  $(call run,babol_wme,eco_apply) ECO_RESULTS=$(FINAL_RESULTS) ECO_LIST=balance && \
 	  $(MAKE) --no-print-directory eco-finish VARIANT=final; \
 	fi
 

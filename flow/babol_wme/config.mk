@@ -165,6 +165,11 @@ export ECO_VT_MARGIN   = 10
 # Hold margin (ps) of that round, with both corners loaded in one session,
 # which reads hold more pessimistically than sign-off does corner by corner
 export ECO_VT_HOLD_MARGIN = 3
+# Register clock skew (ps, slow corner) that the balance swaps aim at
+# (eco_balance.tcl). The clock report's budget is 50 ps; it reads each
+# mode and corner in a session of its own, with the mode's case analysis,
+# so the aim leaves 5 ps.
+export ECO_BALANCE_SKEW = 45
 
 include $(PROJECT_ROOT)/flow/stages.mk
 

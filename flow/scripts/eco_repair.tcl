@@ -435,6 +435,29 @@ foreach { variable flag } {
   }
 }
 
+# A pin as the router's log names it. The database keeps the brackets of
+# a bus bit escaped in instance names (u_ingress/stage4_seq\[2\]$_DFF_P_),
+# and the log prints them so; a name without escapes is tried as well.
+# The first repair round of 3ae00d1's layout stopped at such a pin, and
+# its lookup, which dropped the escapes, found nothing.
+proc logged_pin { block name } {
+  foreach candidate [list $name [string map {\\ ""} $name]] {
+    set slash [string last / $candidate]
+    if { $slash < 1 } {
+      continue
+    }
+    set inst [$block findInst [string range $candidate 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" || $inst eq "" } {
+      continue
+    }
+    set iterm [$inst findITerm [string range $candidate [expr { $slash + 1 }] end]]
+    if { $iterm ne "NULL" && $iterm ne "" } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Should the router still stop on a pin without access point, the pins
 # that its log names get their touched neighbours moved as above, the
 # nets are routed globally again and the router restarts, twice at most.
@@ -456,14 +479,9 @@ for { set attempt 0 } { 1 } { incr attempt } {
     set handle [open $log_file]
     foreach line [split [read $handle] \n] {
       if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name] } {
-        set name [string map {\\ ""} $name]
-        set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
-        if { $inst ne "NULL" && $inst ne "" } {
-          set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
-          if { $iterm ne "NULL" && $iterm ne "" } {
-            lappend pins $iterm
-          }
+        set iterm [logged_pin $block $name]
+        if { $iterm ne "" } {
+          lappend pins $iterm
         }
       }
     }
