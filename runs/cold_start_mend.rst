@@ -138,6 +138,120 @@ subtrees (463 to 465 ps), and the earliest those of plain ``clk_regs``
 leaves (415.3 ps). Two of the late ``write_clk`` leaves carry a delay
 buffer that the global route balance added in round 1 on top of one
 from the tree stage, and they already stood 7.7 ps past the balance's
-target at global route (480.9 against 473.2 ps). Not done: a fix of the
-repair round's pin lookup, a repair of this that keeps the routed wires, such as a threshold swap of those
-delay buffers, and a clock report after the repair round.
+target at global route (480.9 against 473.2 ps). The repair round's
+pin lookup and a repair that keeps the routed wires followed in a second
+``make signoff`` (section 5).
+
+5. ECO balance and the second make signoff
+------------------------------------------
+
+Two changes went in at 017687b, and ``make signoff`` ran again from the
+routed database of section 4 at 21:27 UTC on 2026-12-30, 8 threads for
+the flow and 4 for each sign-off run:
+
+- flow/scripts/eco_repair.tcl finds a pin that the router's DRT-1231
+  line names with escaped brackets. This run needed no repair round, so
+  the mend did not run here; its lookup was tried on the routed database
+  in a scratch session, where the logged name
+  ``u_ingress/stage4_seq\[2\]$_DFF_P_/SE`` found the pin and a made-up
+  name found none.
+- A new ECO stage, ``make eco-balance`` (flow/scripts/eco_balance.tcl),
+  runs after the threshold round on the final database. It changes
+  flavors only, so every wire is kept. First, the drivers of pins over
+  their slew limit are made faster. Then, for each clock over
+  ECO_BALANCE_SKEW (45 ps), the buffers that feed the latest registers
+  are made faster and those that feed the earliest slower. A swap is
+  kept only where the skew narrows and setup, hold and slew stay within
+  their floors.
+
+``make eco`` of this run (21:29 to 21:52 UTC), flow extraction:
+
+==============================  ==============================================
+Step                            Result
+==============================  ==============================================
+threshold round (eco_vt.tcl)    setup +20.17 ps, hold +9.90 ps; 0 swaps (as
+                                in section 4)
+eco-balance, slew limits        u_ingress/_21097_ (OR3x1, 85 um of wire to
+                                two OR5x1 inputs) RVT to LVT to SLVT: 339.2
+                                to 244.3 ps against 320; 0 pins over their
+                                limit
+eco-balance, clk skew           9 early clk_regs leaves BUFx12 LVT to RVT,
+                                2 late write_clk leaves LVT to SLVT: 51.4 to
+                                45.9 ps in 11 swaps; the twelfth round found
+                                no swap within the floors; hclk 32.6 ps, no
+                                swap
+                                setup +20.17 ps, hold +9.74 ps after the 12
+                                swaps (balance.txt in the final results)
+eco-skew                        no setup endpoint short; 0 swaps
+eco-slack                       setup +20.17 ps, hold +9.74 ps, worst
+                                register clock pin 34.11 ps, 0 pins over
+                                their slew limit: no repair round
+==============================  ==============================================
+
+The project's checks on the final databases, in the same run (layout
+checks and views from 21:53):
+
+=====================  ======================================================
+Check                  Result
+=====================  ======================================================
+clock-report, top      PASS: clk 45.9 ps at SS (418.8 to 464.7 ps) and 37.4
+                       ps at FF, hclk 32.6 and 28.5 ps, worst tree pin
+                       53.7 ps at SS, every block clock pin inside its
+                       window, every mode (runs/reports/babol_wme_cold_clock.txt)
+clock-report,          PASS: clk 12.1 ps at SS
+partition
+check-floorplan        PASS at both levels
+clamp-check            PASS
+slvt-share             PASS
+scan-sim               PASS: 20 chains shift 8,226 of 8,226 scan flops
+reset-sim              PASS (28 s)
+power-cycle-sim        PASS (234 s)
+views                  PASS: every view of both levels written
+flat-timing            PASS: setup +20.2 ps at SS, hold +9.7 ps at FF;
+                       paths across u_edit +188.2 ps setup, +25.5 ps hold
+                       (runs/reports/flat_timing_summary_cold.txt)
+=====================  ======================================================
+
+Sign-off in the same run: ``wme_edit`` SIGNOFF PASS, 28 checks.
+``babol_wme`` SIGNOFF FAIL, 27 checks passed, three failed:
+
+- ir: 2 of signoff/babol_wme.sources.toml's points lay on no wire. The
+  file was written from the floorplan of 023e094. This RTL synthesises
+  to 78,912 cells against 83,178, so the top's outline, sized by
+  utilization, is now 34,201 um2 against 34,907, and the top bump row no
+  longer fits. ``make power-sources`` wrote it again from this
+  floorplan: 210 VDD and 246 VSS points, against 291 and 327.
+- record: the areas, the cell count, the wire length and the excepted
+  endpoints moved by more than 2 % from 023e094's figures, with the
+  smaller outline.
+- rtl: the final netlist was read as differing from the RTL in 6 of 60
+  outputs and 2,885 registers, on its third, optimised reading of the
+  RTL. Run alone on the same database (``signoff run
+  signoff/babol_wme.toml --only rtl``, 00:54 UTC), the check passed, 6
+  of 6 items, in 209 s on its first reading. In the full run, that
+  reading's proof started at 22:09 and was still going at 22:57, when
+  the check went on to the optimised reading. The same happened in both
+  full runs of 023e094's databases (runs/port_defects.rst).
+
+With the sources written again, the top's sign-off ran once more on the
+same databases (``signoff run signoff/babol_wme.toml -j 3 --record``,
+01:00 to 02:18 UTC on 2026-12-31; runs/reports/babol_wme_cold_signoff.txt).
+Its figures were written to runs/signoff.csv. SIGNOFF FAIL, 27 checks
+passed, two failed:
+
+- ir: VDD drops 2.3587 % against 2.1 % (16.5 mV in the lane pool);
+  VSS 1.11 %, VDD_WM 0.40 %. With the top row of bumps gone, the drop
+  is over the limit. 023e094's outline held that row and dropped 1.99 %.
+  Mending it needs an outline that holds the row: a new floorplan and
+  layout, not made here.
+- rtl: the same failure as in the run before, on the optimised reading,
+  after the first reading's proof had run from 01:01 to 02:00 beside the
+  other checks. Run alone on the same netlist, the check passed (above).
+
+Every other check passed: setup +20.2 ps and hold +9.7 ps in every mode
+and corner, clock slew 28.3 ps at TT, no data pin over its slew limit,
+port skew clk 13.5 ps, drc, lvs, equiv, crossings, gatesim (24 runs),
+bench 16 of 16, coverage 98.5 % of lines and 97.8 % of branches, mutants
+28 of 30 and 20 of 20. Both misses are rows of signoff/pending, the rtl
+row with a reason that starts with 'tool:', since the verdict changed
+with the machine's load and not with the netlist.

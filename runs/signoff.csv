@@ -2,20 +2,20 @@ name,figure,value
 babol_wme,bench_cycles,7141
 babol_wme,bench_latency_cycles,12
 babol_wme,bench_protected_beats_per_kcycle,705
-babol_wme,cell_area_um2,10312.6
-babol_wme,core_area_um2,34083.1
-babol_wme,die_area_um2,34907.3
-babol_wme,excepted_endpoints,27514
+babol_wme,cell_area_um2,9968.3
+babol_wme,core_area_um2,33385.3
+babol_wme,die_area_um2,34201.2
+babol_wme,excepted_endpoints,27498
 babol_wme,exceptions,31
-babol_wme,hold_slack_ns,0.005319
+babol_wme,hold_slack_ns,0.009738
 babol_wme,latency_spread_cycles,0
 babol_wme,max_delays_ns,11
 babol_wme,period_ns,1
-babol_wme,power_mw,43.6632
-babol_wme,setup_slack_ns,0.014172
-babol_wme,synth_cells,83178
-babol_wme,timed_endpoints,73789
-babol_wme,wire_length_um,545602
+babol_wme,power_mw,44.1349
+babol_wme,setup_slack_ns,0.020175
+babol_wme,synth_cells,78912
+babol_wme,timed_endpoints,73753
+babol_wme,wire_length_um,520257
 wme_edit,bench_cycles,7141
 wme_edit,bench_latency_cycles,12
 wme_edit,bench_protected_beats_per_kcycle,705

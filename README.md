@@ -14,60 +14,54 @@ the integration notes in `doc/integration.rst`.
 
 ## Present result
 
-The RTL at this commit has the cold start on busy lanes mended (06ba132,
-runs/cold_start_mend.rst) on top of the head refresh, warm-start abort
-and CLK_READY mends of 023e094 (runs/port_defects.rst). No layout of it
-is signed off yet. Its `make signoff`, started at 06ba132 and restarted
-at global route after two fixes of the global route stage's clock
-script (91e70c7, 3ae00d1), has reached this point (rows cold-06ba132-grt
-to cold-3ae00d1-route of runs/runs.csv):
+The RTL at this commit carries the cold start on busy lanes mend (06ba132,
+runs/cold_start_mend.rst) and the head refresh, warm-start abort and
+CLK_READY mends of 023e094 (runs/port_defects.rst). Its one layout is
+the `make signoff` of 06ba132, restarted at global route for 91e70c7
+and 3ae00d1 and, from the routed database, at the ECO for 017687b
+(rows cold-06ba132-grt to cold-017687b-signoff of runs/runs.csv,
+runs/cold_start_mend.rst sections 3 to 5):
 
-- `wme_edit`: SIGNOFF PASS, 28 checks (its RTL and flow are unchanged).
-- `babol_wme`: routed with no violation; the ECO's threshold round read
-  setup +20.17 ps and hold +9.90 ps with the flow's extraction and made
-  no swap. Two data pins over their slew limit started the ECO's repair
-  round, whose router stopped on DRT-1231 (no access point for
-  `u_ingress/stage4_seq[2]$_DFF_P_/SE`); flow/scripts/eco_repair.tcl did
-  not find the pin that the log names, whose name has escaped brackets,
-  and failed, so `make signoff` ended there. The top's sign-off, the
-  project's checks and the views of this layout have not run.
-- `make clock-report` on the routed database before the repair round:
-  clk skew 51.4 ps at SS against the budget of 50 ps (37.4 ps at FF),
-  hclk 32.6 ps, worst tree pin 53.7 ps.
+- `wme_edit`: SIGNOFF PASS, 28 checks.
+- `babol_wme`: SIGNOFF FAIL, 27 checks passed, two failed, both listed
+  in signoff/pending: **ir**, VDD drops 2.3587 % against 2.1 %, and
+  **rtl** (a `tool:` row), which failed inside the full run and passed
+  alone on the same netlist (6 of 6 items, 209 s). The layout is not
+  signed off.
+- Every project check passes on the final databases (table under
+  Status).
 
-The table below and the picture give the figures of the last complete
-result, the `make signoff` of 023e094, whose layout lacks the cold start
-mend. Release 1.0 (commit 4f094b7, RTL frozen at 380a4d8) was signed off
-at both levels with `--release`; its records are
-runs/signoff_first.rst and runs/third_closure.rst, and its RTL has the
-port defects mended since.
+Release 1.0 (commit 4f094b7, RTL frozen at 380a4d8) was signed off at
+both levels with `--release`; its records are runs/signoff_first.rst
+and runs/third_closure.rst, and its RTL has the port defects mended
+since.
 
 ## Targets and measured figures
 
-Figures from the final databases of the make signoff of 023e094, which
-lacks the cold start mend: the sign-off runs (build/signoff/NAME, summary lines in
-runs/reports/babol_wme_mends_signoff.txt) and the project's own checks
-in the same `make signoff`.
+Figures from the final databases of the make signoff of 017687b: the
+sign-off runs (build/signoff/NAME; the top's summary lines in
+runs/reports/babol_wme_cold_signoff.txt, from its run at -j 3 with
+`--record`) and the project's own checks in the same `make signoff`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner |
-| Main clock at SS, top | 1.0 GHz | setup +14.2 ps at SS, hold +5.3 ps at FF, every mode and corner; flat timing the same, paths across `u_edit` +190.4 ps setup and +23.1 ps hold |
+| Main clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | setup +64.0 ps, hold +12.3 ps, every mode and corner (partition unchanged since 023e094) |
+| Main clock at SS, top | 1.0 GHz | setup +20.2 ps at SS, hold +9.7 ps at FF, every mode and corner; flat timing the same, paths across `u_edit` +188.2 ps setup and +25.5 ps hold |
 | Latency, input to output | at most 12 cycles, equal for every beat | 12 cycles in every run, on RTL and both netlists |
 | Sustained protected rate | at least 700 beats per 1,000 cycles | 705 in the workload run, no beat passed as received |
-| Cells | about 52,000 | 83,178 at the top after synthesis (sign-off's count), 2,470 in the partition |
-| SLVT share | at most 28% of instances | 0.39% at the top, 0.64% in the partition (`make slvt-share`) |
-| Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,907 um2 (235.5 x 148.2 um), 54.3% (`make check-floorplan`) |
-| Static IR drop, VDD and VSS | 2.1% at the top | VDD 1.99% (13.9 mV), VSS 1.05% |
-| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top, 0.275% in the partition |
-| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 44.9 ps at SS and 31.4 ps at FF, hclk 31.2 and 25.3 ps, worst tree pin 55.6 ps at SS, every block clock pin inside its window; partition PASS (`make clock-report`, flow extraction) |
-| Clock-pin slew | 60 ps | 35.3 ps at TT at the top (worst of 7,746 register clock pins); partition passes |
-| Data slew | 320 ps | no pin over at any corner, both levels (worst 289.2 ps at SS at the top) |
-| Coverage | 90% of lines and branches | 98.7% and 98.0% (top) |
+| Cells | about 52,000 | 78,912 at the top after synthesis (sign-off's count), 2,470 in the partition |
+| SLVT share | at most 28% of instances | PASS at both levels (`make slvt-share`) |
+| Outline | at most 35,300 um2, 1.6:1, 54% at the floorplan | 34,201 um2, 54% (`make check-floorplan` PASS) |
+| Static IR drop, VDD and VSS | 2.1% at the top | **VDD 2.36% (16.5 mV), missed**; VSS 1.11% |
+| Static IR drop, VDD_WM | 2.1% at the top plus 0.3% in the partition | 0.40% at the top; the partition passes (worst 1.93 mV) |
+| Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 45.9 ps at SS and 37.4 ps at FF, hclk 32.6 and 28.5 ps, worst tree pin 53.7 ps at SS, every block clock pin inside its window; partition clk 12.1 ps (`make clock-report`, flow extraction) |
+| Clock-pin slew | 60 ps | 28.3 ps at TT at the top (worst of 7,742 register clock pins); partition passes |
+| Data slew | 320 ps | no pin over at any corner at the top (worst 315.2 ps at FF); partition passes |
+| Coverage | 90% of lines and branches | 98.5% and 97.8% (top) |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (top) |
 
 Power at the bench's workload is 4.25 mW in the partition and
-43.66 mW at the top, with each SRAM at the specification's figure
+44.14 mW at the top, with each SRAM at the specification's figure
 only. Timing figures rest on the SRAMs' typical-only views, and the top's on
 OpenROAD's abstract of the partition, so they are estimates in that respect.
 
@@ -75,17 +69,20 @@ OpenROAD's abstract of the partition, so they are estimates in that respect.
 
 The present RTL is not signed off. Open or weak:
 
-- The layout of the present RTL: its ECO repair round failed (above),
-  and the top's sign-off, the project's checks and the views have not run, and its
-  routed tree misses the clk skew budget of section 8.1 at SS by 1.4 ps
-  (runs/cold_start_mend.rst, section 4).
-- The top's rtl check varies between runs on the same kind of database:
-  inside a full sign-off run it has gone on to a third reading of the
-  RTL, in which 21 registers (`passed_context` and 16 more) have no
-  partner, and failed through them; alone it proves every point on its
-  second reading (176 s on 023e094's layout). `make signoff` now runs
-  the top's sign-off alone after the other checks, with patience 100;
-  whether that is enough has not been shown.
+- Top IR drop on VDD, 2.3587 % against 2.1 % (signoff/pending). The
+  top's outline is sized by utilization; with 78,912 synthesised cells
+  it is 34,201 um2, the top row of bumps no longer fits, and VDD has 210
+  source points against 291 on 023e094's outline, which dropped 1.99 %.
+  An outline that holds that row needs a new floorplan and layout; not
+  done.
+- Top rtl check (signoff/pending, `tool:`): inside a full sign-off run
+  the proof on its first reading runs for over 45 minutes beside the
+  other checks, and the check then goes on to an optimised reading of
+  the RTL, in which 309 registers have no partner, and reads 6 outputs
+  as differing. Alone on the same netlist it proves every point (6 of
+  6, 209 s, 00:54 UTC on 2026-12-31). The same happened at -j 4 and at
+  -j 3, and in both full runs of 023e094's databases. The run alone
+  stands in.
 - Two mutants of the top's draw survive the bench. One (the reset of
   `ended_q` in `wme_ksbuf`) only releases keystream slots that other
   terms already release, as read from the RTL and traced in all twelve
@@ -96,19 +93,22 @@ The present RTL is not signed off. Open or weak:
 - Detailed routing took 2 h 12 min on this layout and 2 h 28 min on
   023e094's, against about 80 minutes for the old key RAM arrangement;
   the cause was not found.
+- The ECO repair round's lookup of a pin that DRT-1231 names with
+  escaped brackets (017687b) was tried only in a scratch session; the
+  run of 017687b needed no repair round.
 
 The project's own checks, which the sign-off command does not make, on
-the final databases of 023e094's layout:
+the final databases of 017687b's layout:
 
 | Check | Command | Result on the final databases |
 |---|---|---|
-| Scan flush through every chain | `make scan-sim` | PASS: 20 chains with 8,230 flops at the top, 2 chains with 486 flops in the partition |
-| Four-state reset simulation (Icarus, RTL) | `make reset-sim` | PASS, also in CI |
-| Power cycle on the final netlists | `make power-cycle-sim` | PASS (255 s), the cells' registers started at seeded values |
-| Clamps are each partition output's only load | `make clamp-check` | PASS: 21 outputs, each loaded by its clamp alone |
-| SLVT share per level | `make slvt-share` | PASS: 0.39% at the top, 0.64% in the partition |
-| Flat timing across both levels | `make flat-timing` | PASS: setup +14.2 ps at SS, hold +5.3 ps at FF (runs/reports/flat_timing_summary_mends.txt) |
-| Clock budgets per level | `make clock-report` | PASS at both levels (runs/reports/babol_wme_mends_clock.txt) |
+| Scan flush through every chain | `make scan-sim` | PASS: 20 chains shift 8,226 of 8,226 scan flops at the top; partition PASS |
+| Four-state reset simulation (Icarus, RTL) | `make reset-sim` | PASS (28 s), also in CI |
+| Power cycle on the final netlists | `make power-cycle-sim` | PASS (234 s), the cells' registers started at seeded values |
+| Clamps are each partition output's only load | `make clamp-check` | PASS |
+| SLVT share per level | `make slvt-share` | PASS |
+| Flat timing across both levels | `make flat-timing` | PASS: setup +20.2 ps at SS, hold +9.7 ps at FF (runs/reports/flat_timing_summary_cold.txt) |
+| Clock budgets per level | `make clock-report` | PASS at both levels (runs/reports/babol_wme_cold_clock.txt) |
 | Utilization, keep-outs, pin sides, macros, chains, layers | `make check-floorplan` | PASS at both levels |
 | Hand-off views | `make views` | PASS: every view written for both levels |
 
@@ -150,8 +150,9 @@ global placement is most of what remains.
 | `make ci` | the test command, run by `.ci/run`: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the reset simulation and its bad-input test, beside the flow of both levels through placement of the partition and global placement of the top (the top's synthesis beside the partition's flow, on the kept pin stub), the CI checks, `signoff run --early` on both levels, and the bad-input tests of the floorplan check and the stub check |
 | `make signoff` | every level from a clean checkout to GDS, the top's ECO (a threshold round, and repair rounds where its figures miss), the hand-off views, both sign-off runs and the project's checks; the partition's views and sign-off run beside the top's flow, the project's layout checks beside the top's views, and the top's sign-off alone after them (at most 12 threads); it takes hours |
 | `make finish LEVEL=wme_edit` | one level to GDS (`make cts`, `global-route`, `route` stop earlier) |
-| `make eco` | the routed top's ECO, part of `make signoff`: `make eco-vt-routed` and `make eco-skew VARIANT=final`, then, while setup or hold is below zero, a register clock pin is over `ECO_CLOCK_SLEW` at SS or any pin is over its slew limit, up to `ECO_REPAIR_ROUNDS` (2) rounds of `make eco-repair` (the first from the routed database, a later one with `ECO_FROM=final`), `make eco-vt`, `make eco-skew VARIANT=final` and `make eco-slack VARIANT=final` |
+| `make eco` | the routed top's ECO, part of `make signoff`: `make eco-vt-routed`, `make eco-balance VARIANT=final` and `make eco-skew VARIANT=final`, then, while setup or hold is below zero, a register clock pin is over `ECO_CLOCK_SLEW` at SS or any pin is over its slew limit, up to `ECO_REPAIR_ROUNDS` (2) rounds of `make eco-repair` (the first from the routed database, a later one with `ECO_FROM=final`), `make eco-vt`, `make eco-balance VARIANT=final`, `make eco-skew VARIANT=final` and `make eco-slack VARIANT=final` |
 | `make eco-vt-routed` | the threshold round on the routed database itself, into build/flow/babol_wme-final |
+| `make eco-balance VARIANT=final` | on build/flow/babol_wme-final, flavor swaps only, every wire kept: the drivers of pins over their slew limit made faster, then the buffers that feed the latest registers of a clock made faster and those that feed the earliest slower while its register skew is over `ECO_BALANCE_SKEW` (45 ps), each kept only where the skew narrows and setup, hold and slew stay within their floors (flow/scripts/eco_balance.tcl); the final report is written again where a swap was kept |
 | `make eco-skew VARIANT=final` | on build/flow/babol_wme-final, the buffers that feed only the launching macro or register of a setup path still short made one flavor faster, same size, each kept only where the worst setup slack improves, hold stays at `ECO_VT_HOLD_MARGIN` and no pin goes over its slew limit (flow/scripts/eco_skew.tcl); the final report is written again where a swap was kept |
 | `make eco-slack VARIANT=final` | worst setup, hold and register clock pin slew of build/flow/babol_wme-final and its count of pins over their slew limit, read in a session of its own from the final report's database and extraction, into slack.txt there, on which `make eco` decides (flow/scripts/eco_slack.tcl) |
 | `make eco-repair` | the repair round, from build/flow/babol_wme or, with `ECO_FROM=final`, from build/flow/babol_wme-final, into build/flow/babol_wme-eco: clock nets cut behind buffers of their own where their sinks spread or stand far from the driver, slew, setup and hold repaired with the flow's extraction of the routed database, and the touched nets routed again (flow/scripts/eco_repair.tcl); the other nets keep their wires, though the installed router still sweeps the whole die in its first iterations, and each round writes the nets that changed beyond the freed ones to reports/route_diff.txt (flow/scripts/route_diff.py, `make test-route-diff`). A round whose input DEF, netlist and SDC, flow, constraints, Makefile and views are unchanged is copied back from build/eco-cache instead (flow/scripts/eco_cache.py; `make test-eco-cache`) |
