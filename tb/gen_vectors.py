@@ -1229,6 +1229,10 @@ def build_chain(contract):
 
     # A cold start with both lanes busy after a context change
     cold_start_busy_lanes(program, (26, 23))
+    program.note(14)
+
+    # Starts 2, 7 and 8 cycles after a short sample of another context
+    close_starts(program, (62, 63))
 
     program.end()
     return program
@@ -3095,6 +3099,66 @@ def cold_after_unprocessed(program, contexts):
     program.check_context(other, program.engine.contexts[other].unprocessed_count << 4, 0xFF0)
 
 
+# Distances from the start of a short unprocessed sample of another
+# context to the start of a sample that could start cold: 2 and 7 cycles
+# are too close, 8 is the first that may be processed
+CLOSE_START_DISTANCES = (2, 7, 8)
+CLOSE_START_LENGTH = 8
+
+
+def close_starts(program, contexts):
+    """A short sample of the second context, which is never armed, and at
+    once, one beat a cycle, a sample of the first context with both heads
+    valid after more than 16 quiet cycles. A start fewer than 8 cycles
+    after the previous start is never processed (specification, section
+    3.2), so the first context's sample passes as received at 2 and 7
+    cycles, keeps its heads valid and writes nothing back, and starts cold
+    at 8. Its protected bytes lie in the head, which a cold start always
+    serves. Both contexts must be unused so far."""
+    first, other = contexts
+    for context in contexts:
+        state = program.engine.contexts[context]
+        if (state.sample_count or any(state.head_valid) or any(state.refresh_pending)
+                or any(state.map_ready) or context in program.engine.heads):
+            raise ValueError(f"{program.name}: close_starts needs context {context} unused")
+    lead = program.contract.budget + 4
+    lead += lead % 2
+    protected = 2 * CLOSE_START_LENGTH - lead
+    if not 0 < protected <= cenc.HEAD_BYTES:
+        raise ValueError(f"{program.name}: close_starts has {lead} clear bytes ahead")
+    program.arm(first)
+    rate = program.rate
+    program.rate = schedule.FULL_RATE
+    for distance in CLOSE_START_DISTANCES:
+        state = program.engine.contexts[first]
+        program.write_map(first, state.parity, [(lead, protected)])
+        program.release(program.hold())
+        program.sample(other, random_beats(program, distance), gap=24)
+        before = program.time
+        program.sample(first, random_beats(program, CLOSE_START_LENGTH),
+                       must_process=distance >= schedule.START_SPACING)
+        if program.time - CLOSE_START_LENGTH - before != 0:
+            raise ValueError(f"{program.name}: close_starts put idle cycles before the sample")
+        kinds = {alt.get("kind", "unprocessed") for alt in program.samples[-1]["alts"]}
+        if kinds != ({"cold"} if distance >= schedule.START_SPACING else {"unprocessed"}):
+            raise ValueError(f"{program.name}: a start {distance} cycles after the one before is {kinds}")
+        program.drain()
+        program.settled_status(first)
+        if distance < schedule.START_SPACING:
+            program.check_context(first, HEAD_VALID, HEAD_VALID | REFRESH_PENDING)
+    program.rate = rate
+    program.settled_status(other)
+    program.check_context(other, program.engine.contexts[other].unprocessed_count << 4, 0xFF0)
+
+
+def build_close_starts(contract):
+    program = Program("close_starts", contract, 16, 100000)
+    program.preamble(edits=False)
+    close_starts(program, (62, 63))
+    program.end()
+    return program
+
+
 # ------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------
@@ -3124,6 +3188,7 @@ PARTS = {
     "warm_start_refresh": build_warm_start_refresh,
     "refresh_after_run": build_refresh_after_run,
     "cold_start_busy_lanes": build_cold_start_busy_lanes,
+    "close_starts": build_close_starts,
 }
 
 

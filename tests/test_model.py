@@ -837,3 +837,65 @@ def test_short_map_beats_hold_off_a_cold_start():
     pool.run(extra_cycles=40)
     assert short.kind == schedule.UNPROCESSED and short.taken
     assert after.kind == schedule.UNPROCESSED
+
+
+# ------------------------------------------------------------------------
+# Vector generator: starts close to the previous start
+# ------------------------------------------------------------------------
+
+sys.path.insert(0, str(ROOT / "tb"))
+import gen_vectors  # noqa: E402
+
+
+def close_starts_program():
+    program = gen_vectors.Program("close_starts", gen_vectors.Contract(2), 16, 100000)
+    program.preamble(edits=False)
+    return program
+
+
+def test_close_starts_kinds():
+    program = close_starts_program()
+    gen_vectors.close_starts(program, (62, 63))
+    program.end()
+    first = [record for record in program.samples if record["context"] == 62]
+    kinds = [sorted({alt.get("kind", "unprocessed") for alt in record["alts"]}) for record in first]
+    assert kinds == [["unprocessed"], ["unprocessed"], ["cold"]]
+    assert [record["gap"] for record in first] == [0, 0, 0]
+
+
+def test_close_starts_refuses_a_used_context():
+    program = close_starts_program()
+    program.arm(63)
+    try:
+        gen_vectors.close_starts(program, (62, 63))
+    except ValueError as error:
+        assert "needs context 63 unused" in str(error)
+    else:
+        raise AssertionError("close_starts took a used context")
+
+
+def test_close_starts_fails_without_valid_heads(monkeypatch):
+    # without the head poll the generator does not know the heads valid,
+    # so the start at 8 cycles is not cold and the kinds check must stop it
+    arm = gen_vectors.Program.arm
+    monkeypatch.setattr(gen_vectors.Program, "arm",
+                        lambda self, context, **options: arm(self, context, **{**options, "poll": False}))
+    program = close_starts_program()
+    try:
+        gen_vectors.close_starts(program, (62, 63))
+    except ValueError as error:
+        assert "a start 8 cycles after the one before" in str(error)
+    else:
+        raise AssertionError("close_starts passed a start at 8 cycles that is not cold")
+
+
+def test_close_starts_fails_on_idle_cycles(monkeypatch):
+    # beats two cycles apart put an idle cycle before the sample
+    monkeypatch.setattr(gen_vectors.Program, "slot", lambda self, number: 2 * number)
+    program = close_starts_program()
+    try:
+        gen_vectors.close_starts(program, (62, 63))
+    except ValueError as error:
+        assert "idle cycles before the sample" in str(error)
+    else:
+        raise AssertionError("close_starts passed idle cycles before the sample")
