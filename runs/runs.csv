@@ -50,3 +50,4 @@ cold-017687b-signoff,017687b,babol_wme,signoff,0.020,0.000,0.010,0,0,9968.3,7891
 grid-843087c-eco,843087c,babol_wme,6_final,0.020,0.000,0.010,0,0,n/a,n/a,"make eco-grid VARIANT=final on the final database of row cold-017687b-eco, 04:56 to 05:02 UTC on 2026-12-31: 14 VDD straps of 1.6 um on M8 (one in each gap between a VSS strap and the next VDD strap) and 371 vias to the VDD straps on M7 and M9, no signal wire moved; make eco-slack: setup +20.05 ps, hold +9.76 ps, worst register clock pin 34.11 ps, 0 pins over their slew limit; trials before it with signoff --only ir on copies: VDD 2.3587 % as routed, 2.1761 % with the fourth bump row alone, 1.97 % with the strap; layout checks and views PASS (clk skew 45.8 ps SS, 37.5 ps FF); runs/cold_start_mend.rst section 6"
 grid-843087c-signoff1,843087c,babol_wme,signoff,0.020,0.000,0.010,0,0,9968.3,78912,"signoff run signoff/babol_wme.toml -j 6 --record on the final databases of row grid-843087c-eco, 05:37 to 06:33 UTC: SIGNOFF FAIL, 27 passed; ir failed only because signoff/pending still listed drop/VDD, which passed at 1.97 % (13.8 mV); rtl open (tool: row) after its first reading's proof ran from 05:39 to 06:17; wme_edit SIGNOFF PASS (28) beside it on its unchanged databases; runs/cold_start_mend.rst section 6"
 grid-843087c-signoff,843087c,babol_wme,signoff,0.020,0.000,0.010,0,0,9968.3,78912,"signoff run signoff/babol_wme.toml -j 6 --record on the same databases with the ir row removed from signoff/pending, 06:33 to 07:31 UTC: SIGNOFF OPEN, 28 passed, rtl open (tool: row; the first reading's proof ran from 06:36 to 07:14, then the optimised reading read 6 outputs as differing); signoff --only rtl alone on the same databases beside it: PASS, 6 of 6, 257 s; IR VDD 1.97 % (13.8 mV), VSS 1.11 %, VDD_WM 0.40 %; setup +20.0 ps, hold +9.8 ps; power 44.135 mW; drc 0; runs/reports/babol_wme_grid_signoff.txt, runs/cold_start_mend.rst section 6"
+spacing-543e3f9-function,543e3f9,babol_wme,function,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff-function SIGNOFF_JOBS=8 (signoff run --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function), 17:14 to 17:17 UTC on 2026-12-31, with the start spacing test in test=chain step 14: bench 16 of 16, chain 84,188 cycles, lines 98.48 %, branches 97.83 %, mutants 28 of 30 and 20 of 20 (same draw, same two survivors); with wme_ingress.sv line 205 'if (!rst_n)' to 'if (!(!rst_n))' on a copy of 543e3f9: bench 15 of 16, chain fails at sample 535 beat 5 context 62; gatesim not run; runs/start_spacing.rst, runs/reports/function_start_spacing.txt"

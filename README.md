@@ -33,6 +33,13 @@ runs/cold_start_mend.rst sections 3 to 6):
 - Every project check passes on the final databases (table under
   Status).
 
+The bench at this commit adds a test of the 8-cycle start spacing (step
+14 of `test=chain`, runs/start_spacing.rst). It fails with the one-line
+fault in `start_gap_q`'s reset, which had passed all 12 runs. On the RTL,
+`make signoff-function` passes: bench 16 of 16, 98.48 % of lines,
+97.83 % of branches, mutants 28 of 30 and 20 of 20. The gate-level runs
+(gatesim) have not been repeated with it.
+
 Release 1.0 (commit 4f094b7, RTL frozen at 380a4d8) was signed off at
 both levels with `--release`; its records are runs/signoff_first.rst
 and runs/third_closure.rst, and its RTL has the port defects mended
@@ -60,8 +67,8 @@ runs/reports/babol_wme_grid_signoff.txt, from its run at -j 6 with
 | Clock skew (section 8.1) | 50 ps for clk and hclk at the top, 20 ps in the partition | top clk 45.8 ps at SS and 37.5 ps at FF, hclk 32.6 and 28.5 ps, worst tree pin 53.7 ps at SS, every block clock pin inside its window; partition clk 12.1 ps (`make clock-report`, flow extraction) |
 | Clock-pin slew | 60 ps | 28.3 ps at TT at the top (worst of 7,742 register clock pins); partition passes |
 | Data slew | 320 ps | no pin over at any corner at the top (worst 315.2 ps at FF); partition passes |
-| Coverage | 90% of lines and branches | 98.5% and 97.8% (top) |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (top) |
+| Coverage | 90% of lines and branches | 98.5% and 97.8% (top); the same with the bench of this commit (runs/start_spacing.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (top); the same with the bench of this commit |
 
 Power at the bench's workload is 4.25 mW in the partition and
 44.14 mW at the top, with each SRAM at the specification's figure
@@ -91,6 +98,10 @@ The present RTL is not signed off. Open or weak:
   the lane pool's `planned_stream`) delayed a next sample's block 0 by
   two cycles in 9 places of those programs and changed no output; it is
   not proved equivalent.
+- gatesim, the bench on the netlist after scan insertion and on the final
+  netlist, has not been run with the start spacing test of `test=chain`
+  (runs/start_spacing.rst). The layout's sign-off ran the bench before that
+  test.
 - Detailed routing took 2 h 12 min on this layout and 2 h 28 min on
   023e094's, against about 80 minutes for the old key RAM arrangement;
   the cause was not found.
